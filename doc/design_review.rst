@@ -126,6 +126,80 @@ allow. All stamps cleared at reset alias together in a function's 256th round.
 The clock trunk and gated branches leave little margin on the 350 ps insertion and
 80 ps skew caps.
 
+Second review
+-------------
+
+The plan as built was reviewed again in the same way, and five cases were worked
+through it. One suspected fault was not confirmed, and the other four were fixed
+in the RTL or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A round starts while an update to a line in word 0 sits in its lane's
+       port register. The lane then counts every word as unread, so a scan read
+       of word 0 before the update's write-back would leave the line stamped
+       ``gen[f]`` after the scan had passed it, and the line would be lost.
+     - none
+     - Not a fault. The scan's first read comes four edges after the start
+       edge, at t+6 for an update accepted in cycle t, after the write-back at
+       t+4 or t+5. A directed simulation of the harvest unit with the start
+       swept from 8 cycles before to 6 after the update, with and without the
+       lane's wait, sent every line once. The plan now states the stamp rule at
+       the write-back edge and the look-up delay that the lane relies on.
+     - bench run ``+test=stamp_start``
+   * - DR-13
+     - A core reset during the start handshake. Software cannot tell whether the
+       round ran, and a round that follows without the full bit set never sends
+       the lines left at stamp 0 by the tag clear until the function's 256th
+       round.
+     - high
+     - A 64-bit full-pending register, set by the core reset and cleared for
+       the functions that a start selects, is ORed into the round's full bits.
+       A START in transfer at a core reset never starts a round, since the core
+       takes no start before the tag clear ends, and it shows as ABORTED.
+     - bench run ``+test=reset_start``
+   * - DR-14
+     - A core reset between the two beats of an end-of-round record that
+       straddles a beat boundary. The DMA completes the record with the first
+       bytes of the abort record (8 valid bytes with ``rec_tlast``), so it takes
+       a wrong line count and round number as the end of the round before it
+       meets the ``rec_tlast`` that marks the abort.
+     - medium
+     - The abort beat has ``rec_tlast`` high and ``rec_tkeep`` and
+       ``rec_tdata`` all zero. Every end-of-round beat has at least one valid
+       byte, so the DMA tells the two apart in any parser state.
+     - bench run ``+test=abort_beat``
+   * - DR-15
+     - Port budgets count from the mean clock arrival at the block's registers,
+       up to 350 ps after the clock pin. A top that clocks its neighbouring
+       registers at the pin loses that much from every output budget and needs
+       hold delay of that size on every input.
+     - high
+     - The interface and integration notes state that the top clocks the
+       registers facing the block at the block's mean arrival, within the 80 ps
+       skew budget, and balances to the insertion delay at each corner given in
+       the runs record of the clock-tree run.
+     - sign-off timing run (port budgets and skew at the port registers); the
+       clock-tree run's record
+   * - DR-16
+     - The interface allows a return latency of 200 cycles, but 32 tags then
+       come round every 203 cycles, about 16 reads in 100 cycles, far below the
+       line-rate goal of 49.5% at 8 lanes.
+     - medium
+     - The 200-cycle bound stays for correct operation. The interface adds 61
+       cycles as the largest latency that sustains the line rate: 64 cycles of
+       tag round trip less the block's own 3 from a return to the reissue of its
+       tag.
+     - bench run ``+test=latency`` (``line_rate_pct`` at 61 cycles)
+
 Changes since the review
 ------------------------
 

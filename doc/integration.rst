@@ -132,20 +132,29 @@ Both clocks enter on the west edge near the south-west corner, where the
 controller's clock spine ends. Inside the block the core clock must reach every
 register and macro clock pin within 350 ps with at most 80 ps of skew at the
 slow corner. The clock uncertainty is 27 ps for setup and 8 ps for hold on both
-clocks. No clock tree has been built yet, so neither figure is measured.
+clocks. The tree of run R03 missed both caps (see Iseo-DSS runs).
 
-Every port budget counts from the mean clock arrival at the block's registers,
-not from the clock pin. The top must therefore time each interface with the
-block's insertion delay, which the Liberty views will carry. Until they exist,
-350 ps is the bound to plan with.
+Port delays count from the mean clock arrival at the block's registers, with
+propagated clocks, and not from the clock pins. The block clocks its port
+registers at that arrival within the tolerance of the sign-off's skew check, so
+the delays count from the clock at the port registers. The top must clock the
+registers that face the block's ports at the same arrival, within the 80 ps skew
+budget: the update sources, the state memory's request and return registers,
+the DMA's stream registers and the APB master. The figure to balance to is the
+block's insertion delay, the mean arrival of each clock at its registers at each
+corner. It is taken from the runs record of the latest clock-tree run (see
+Iseo-DSS runs), and the Liberty views will carry it. No figure is given here,
+since the tree of run R03 is being rebuilt. With the registers on both sides
+clocked at the same arrival, the inputs need no hold delay to make up for the
+block's insertion delay.
 
 Port budgets
 ------------
 
 The budgets below are the time taken outside the block, at the slow corner,
-against the mean clock arrival at the block's registers. Every input has a
-minimum delay of 0. The block assumes a BUFx4_ASAP7_75t_R driving each input and
-5 fF on each output.
+against the mean clock arrival at the block's registers (see `Clocks`_). Every
+input has a minimum delay of 0. The block assumes a BUFx4_ASAP7_75t_R driving
+each input and 5 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +201,7 @@ input is captured in a port register behind at most a load enable or a clock
 gate, except ``rdreq_ready`` and ``rec_tready``, which drive the load enables of
 their port registers and so reach a few more gates. Every output comes from a
 register, except ``rec_tvalid``, which is the stream port's valid bit ANDed with
-the synchronized core reset so that the abort record can be presented in the
+the synchronized core reset so that the abort beat can be presented in the
 first cycle after the reset.
 
 Resets
@@ -218,9 +227,10 @@ While a domain is in reset, none of its ports accepts a transfer. ``apb_pready``
 stays low during an APB reset. During a core reset ``rdreq_valid`` and
 ``rec_tvalid`` are low and updates and returns are ignored. After a core reset
 the block clears its tag store for 256 ``core_clk`` cycles, and updates in that
-time are dropped. Software therefore sends every line of a function again in its
-first round after a core reset, by the full bits described in the Iseo-DSS
-interface, Rounds.
+time are dropped. The block therefore sends every line of a function in the
+function's first round after a core reset without help from software, as the
+Iseo-DSS interface, Rounds, describes. A START in transfer at a core reset is
+dropped and shows as ``STATUS.ABORTED``, and software writes START again.
 
 Power
 -----
@@ -290,12 +300,15 @@ Record stream and the DMA
 -------------------------
 
 The DMA must accept a beat with ``rec_tlast`` high at any time, not only at the
-end of a round. After every core reset, power-up included, the first beat is a
-one-beat abort record: a header of type 3 with all other bits 0, ``rec_tkeep`` =
-``0x000000ff`` and ``rec_tlast`` high. A beat with ``rec_tlast`` that does not
-end an end-of-round record means the round was aborted. The DMA then discards
-the partial round and takes the next beat as the start of a record. The record
-formats are given in the Iseo-DSS interface, Record format.
+end of a round. After every core reset, power-up included, the first beat is the
+abort beat: ``rec_tlast`` high with ``rec_tkeep`` and ``rec_tdata`` all zero. An
+end-of-round beat always has at least one valid byte, so the DMA can tell the
+abort beat from it in any parser state. The DMA then discards the partial round
+and takes the next beat as the start of a record. AXI4-Stream allows
+interconnect to remove null bytes, so any register slice, width converter or
+switch between the block and the DMA must be configured to pass a beat whose
+bytes are all null. The record formats are given in the Iseo-DSS interface,
+Record format.
 
 Memory side
 -----------
@@ -306,7 +319,9 @@ cycle. Returns have no backpressure. The bound is what makes a core reset safe.
 The block ignores returns until its 256-cycle tag clear ends, so every return of
 a read issued before the reset must arrive inside the clear. A later one is
 counted in ``RET_ERRORS``, or is taken as the data of a new read that reuses its
-tag. The memory side must not rely on the order of tags or requests.
+tag. The memory side must not rely on the order of tags or requests. The block
+keeps its line rate only at a shorter latency, given in the Iseo-DSS interface,
+Read return.
 
 The update lanes have no backpressure either. Lane n may carry only lines whose
 address bits 3:2 equal n, and at most one update every two cycles. The block

@@ -76,16 +76,18 @@ are ignored without being counted and round starts are held. Since the return
 latency is bounded (see `Read return`_), every return for a read issued before the
 reset arrives during the reset or the clear.
 
-The first beat on the record stream after a core reset is an abort record (see
-`Abort record`_). It is presented from the first cycle after the synchronized
+The first beat on the record stream after a core reset is the abort beat (see
+`Abort beat`_). It is presented from the first cycle after the synchronized
 reset ends, so that a DMA that was left inside a record can find the next record
 boundary.
 
 The registers see the core reset through their own synchronizer. If a round was
 running or a START was in transfer (``STATUS.BUSY`` = 1), ``STATUS.BUSY`` clears
-and ``STATUS.ABORTED`` is set. No round runs after a core reset until software
-writes START again. The stamps of all lines are 0 after the clear, so software
-sets the full bit of every function for its next round (see `Rounds`_).
+and ``STATUS.ABORTED`` is set. A START that the registers accepted before they
+saw the reset is dropped and never starts a round, since the core takes no start
+before the tag clear ends. No round runs after a core reset until software
+writes START again. The first round after the reset that selects a function
+sends all lines of that function, whatever ``FULL`` holds (see `Rounds`_).
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -145,17 +147,27 @@ increments ``gen[f]`` of every function in the mask, modulo 256.
 
 The round then scans the stamps of all 16,384 lines once. A line of function f is
 sent in the round when f is in the mask and either its stamp equals ``gen[f]`` or
-bit f of ``FULL`` is set. Lines of functions outside the mask are never sent.
+f is full in the round. Lines of functions outside the mask are never sent.
 
-An update to a line of function f writes its stamp:
+Function f is full in a round when bit f of ``FULL`` is set or f is still
+pending. Every function becomes pending at a core reset, and stays pending until
+the start of the first round whose mask selects it. A function's first round
+after a core reset therefore sends all 256 of its lines, however many rounds
+without it come first. A round aborted by a core reset leaves its functions
+pending again, since the reset sets every function pending.
+
+An update to a line of function f writes its stamp when it is written back to
+its tag word, four or five cycles after it is accepted. The stamp is:
 
 * ``gen[f]`` when a round is running, f is in its mask, and the scan has not yet
   read the line's tag word;
 * ``gen[f]`` + 1 otherwise (no round running, f not in the mask, or the word
   already read).
 
-"Already read" is decided by the order of the update's write and the scan's read on
-the tag bank. In consequence:
+All three conditions are taken as they stand just before the write-back. A
+round that starts at the write-back or later finds the update already written.
+"Already read" is decided by the order of the update's write and the scan's read
+on the tag bank. In consequence:
 
 * a line written before the scan reads its word goes out in the running round;
 * a line written after the scan has read its word goes out in the next round that
@@ -234,7 +246,16 @@ Read return
 
 Returns have no backpressure and may come in any order, one per cycle at most.
 The controller returns every read at least one cycle and at most 200 ``core_clk``
-cycles after its request transfer (the return latency bound).
+cycles after its request transfer (the return latency bound). The block operates
+correctly at any latency within this bound.
+
+The line rate is sustained up to a return latency of 61 cycles and not beyond.
+At 8 compressor lanes its goal is one line every two cycles, so each of the 32
+tags must complete its round trip within 64 cycles. The block reissues a tag 3
+cycles after its return: a return at ``rdret_valid`` in cycle r puts the same
+tag on ``rdreq_valid`` from cycle r+3 (return register, tag freed, request port
+register). At a longer latency the block stays correct and issues at most 32
+reads in every latency + 3 cycles.
 
 A return whose tag is outstanding completes that read, and the tag is free again.
 A tag waiting on the request port is not yet outstanding. A return whose tag is not
@@ -277,7 +298,7 @@ Record stream
    * - ``rec_tlast``
      - 1
      - out
-     - The beat ends a round (end-of-round record) or marks an abort.
+     - The beat ends a round (end-of-round record) or is the abort beat.
 
 The stream follows AXI4-Stream. A beat is transferred in each cycle in which
 ``rec_tvalid`` and ``rec_tready`` are both high, and once presented it stays
@@ -305,22 +326,18 @@ Every record starts with an 8-byte header, a 64-bit little-endian word:
      - Field
      - Line record
      - End-of-round record
-     - Abort record
    * - 1:0
      - type
      - 1
      - 2
-     - 3
    * - 15:2
      - address
      - line address
-     - 0
      - 0
    * - 63:16
      - codes
      - code of word i in bits 16+3i+2:16+3i
      - see below
-     - 0
 
 The payload of a line record follows its header, word by word from word 0 to word
 15. Each word gets the first code in this list that applies to it:
@@ -354,7 +371,8 @@ The payload of a line record follows its header, word by word from word 0 to wor
      - 4, bits 31:0
 
 Payload bytes are sent least significant first. A line record is therefore 8 to
-72 bytes long. Codes 5 to 7 are not used. A record of type 0 is never sent.
+72 bytes long. Codes 5 to 7 are not used, and records of types 0 and 3 are never
+sent.
 
 End-of-round record
 ~~~~~~~~~~~~~~~~~~~
@@ -378,15 +396,17 @@ Each round ends with an 8-byte record of type 2. Its fields within bits 63:16:
 The beat that carries its last byte has ``rec_tlast`` set. A round that selects no
 line consists of its end-of-round record alone.
 
-Abort record
-~~~~~~~~~~~~
+Abort beat
+~~~~~~~~~~
 
-After every core reset, power-up included, the first beat is a one-beat abort
-record: an 8-byte header of type 3 with all other bits 0, ``rec_tkeep`` =
-``0x000000ff`` and ``rec_tlast`` high. A beat with ``rec_tlast`` high that does not
-end an end-of-round record therefore means that the round was aborted. A DMA that
-meets it discards the partial round and treats the next beat as the start of a
-record.
+After every core reset, power-up included, the first beat is the abort beat:
+``rec_tlast`` high, ``rec_tkeep`` all zero and ``rec_tdata`` zero, a beat of null
+bytes in AXI4-Stream terms. It carries no record. Every other beat with
+``rec_tlast`` high ends an end-of-round record and has at least one valid byte,
+so a DMA recognises the abort beat in any parser state, inside a record or
+between records. A DMA that meets it discards the partial round and treats the
+next beat as the start of a record. Any stream logic between the block and the
+DMA must pass the abort beat, although all its bytes are null.
 
 APB
 ---
@@ -527,7 +547,8 @@ Round start and configuration
    * - Write to ``MASK`` or ``FULL`` during a round
      - Takes effect at the next START. The running round keeps its copy.
    * - Core reset while BUSY = 1
-     - The round is aborted or never starts. BUSY clears and ABORTED is set.
+     - The round is aborted, or never starts if the core had not taken the
+       START. BUSY clears and ABORTED is set. Software writes START again.
    * - APB reset during a round
      - The round finishes. BUSY reads 0 until the first status refresh.
 
@@ -542,6 +563,10 @@ Where requests meet
    * - Update and scan on one tag bank in one cycle
      - The update goes first and the scan waits. The scan reads the word with
        the update merged if the update's write comes first on the bank.
+   * - Update and round start in nearby cycles
+     - The line is sent once, in the starting round or in the next round that
+       selects its function. The core cycle of the start cannot be seen at the
+       ports, so which of the two is free.
    * - Two updates to one tag word (same lane, cycles t and t+2)
      - Both stamps are merged; neither is lost.
    * - Updates to one bank in every other cycle for a long time
@@ -597,8 +622,15 @@ low. In the scan shift mode (``scan_en`` = 1) both clocks run at 100 MHz.
 Timing budgets
 --------------
 
-Budgets are given against the mean clock arrival at the block's registers, at the
-slow corner.
+Port delays count from the mean clock arrival at the block's registers, with
+propagated clocks, and not from the clock pins. Every port register is clocked
+at that arrival within the tolerance of the sign-off's skew check, so a budget is
+the time outside the block between a register of the top and the block's port
+register, both clocked at that arrival. The top must clock the registers that
+face these ports at the same arrival, within the 80 ps skew budget. The arrival
+to balance to is the block's insertion delay of each clock at each corner, which
+the runs record of the clock-tree run gives (see Iseo-DSS runs). The budgets
+below are at the slow corner, and every input has a minimum delay of 0.
 
 .. list-table::
    :header-rows: 1

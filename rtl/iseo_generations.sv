@@ -36,6 +36,27 @@ module iseo_generations (
     assign generation[8*f +: 8] = value;
   end
 
+  // full pending since the core reset
+  // The tag clear leaves every stamp at 0, so a function's first round after the reset
+  // must send all its lines whatever FULL holds. A start clears the bits of its mask.
+  logic        pending_clk;
+  logic [63:0] full_pending;
+
+  iseo_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (reset || start),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (reset) begin
+      full_pending <= '1;
+    end else begin
+      full_pending <= full_pending & ~start_mask;
+    end
+  end
+
   // round configuration
   logic config_clk;
 
@@ -49,7 +70,7 @@ module iseo_generations (
   // no reset: read only while a round runs, and a round always loads it first
   always_ff @(posedge config_clk) begin
     mask <= start_mask;
-    full <= start_full;
+    full <= start_full | full_pending;
   end
 
 endmodule

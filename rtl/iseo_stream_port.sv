@@ -41,8 +41,8 @@ module iseo_stream_port (
   assign third_free  = ~third_valid;
 
   // port register
-  // the reset loads the abort record with port_valid set and rec_tvalid is
-  // masked by the reset, so the record is presented in the first cycle after it
+  // the reset loads the abort beat with port_valid set and rec_tvalid is
+  // masked by the reset, so the beat is presented in the first cycle after it
   logic         port_load;
   logic         port_clk;
   logic [255:0] port_source;
@@ -61,8 +61,8 @@ module iseo_stream_port (
 
   always_ff @(posedge port_clk) begin
     if (reset) begin
-      rec_tdata <= {192'd0, 64'd3};
-      rec_tkeep <= 32'h0000_00ff;
+      rec_tdata <= '0;
+      rec_tkeep <= '0;
       rec_tlast <= 1'b1;
       port_end  <= 1'b0;
     end else begin

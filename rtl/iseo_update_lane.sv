@@ -101,6 +101,8 @@ module iseo_update_lane (
 
   // The scan position is compared with the word a cycle early. The update's own read
   // keeps the scan off the bank at that edge, so only a round start moves the pointer.
+  // A start counts every word as unread, which holds because the scan's first read
+  // waits four edges for its function look-up and so falls after this write.
   assign port_pointer = scan_pointer[9*port_bank +: 9];
 
   always_ff @(posedge clk) begin
