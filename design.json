@@ -82,12 +82,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +pattern=pulse",
       "+test=lanes",
-      "+test=masks",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=masks,wrap",
+      "+test=core_reset,apb_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=wrap",
-      "+test=returns"
+      "+test=returns",
+      "+test=stamp_start",
+      "+test=reset_start",
+      "+test=abort_beat",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

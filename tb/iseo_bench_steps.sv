@@ -174,8 +174,17 @@ module iseo_bench_steps (
     iseo_dss_tb.updates.hot_lines = hot_lines;
   endfunction
 
-  // both resets are low from time 0
+  // both resets are low from time 0, and a later test of the same run pulls them low again
   task automatic power_up(input realtime core_length, input realtime apb_length);
+    if (iseo_dss_tb.core_rst_n || iseo_dss_tb.apb_rst_n) begin
+      @(negedge core_clk);
+      #0.1;
+      iseo_dss_tb.core_rst_n = 1'b0;
+      iseo_dss_tb.apb_rst_n = 1'b0;
+      written_mask = '0;
+      written_full = '0;
+      configured = 1;
+    end
     fork
       begin
         #(core_length);

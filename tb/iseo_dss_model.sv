@@ -6,7 +6,6 @@ package iseo_dss_model;
 
   localparam int RECORD_LINE  = 1;
   localparam int RECORD_END   = 2;
-  localparam int RECORD_ABORT = 3;
 
   localparam int CODE_ZERO     = 0;
   localparam int CODE_REPEAT   = 1;
@@ -98,7 +97,6 @@ package iseo_dss_model;
         return length;
       end
       RECORD_END:   return 8;
-      RECORD_ABORT: return 8;
       default:      return 0;
     endcase
   endfunction
@@ -129,8 +127,9 @@ package iseo_dss_model;
   // dma side of the stream
   //
   // beats are cut into records by their headers. A tlast beat must end an
-  // end-of-round record. Any other tlast is taken as an abort, and the bytes
-  // held for the round are dropped so that the next beat starts a record.
+  // end-of-round record. A null beat (tlast with no valid byte) is an abort in
+  // whatever state the parser is, and the bytes held for the round are dropped
+  // so that the next beat starts a record.
 
   class dma_model;
 
@@ -138,10 +137,12 @@ package iseo_dss_model;
     record_t      records [$];
     bit           discarding;
     int           aborts;
+    int           broken;
 
     function new();
       clear();
       aborts = 0;
+      broken = 0;
     endfunction
 
     function void clear();
@@ -161,6 +162,18 @@ package iseo_dss_model;
       record_t record;
       problem = "";
       count = $countones(keep);
+
+      // abort
+      if (count == 0 && last) begin
+        aborts++;
+        buffer.delete();
+        discarding = 0;
+        if (data != '0) begin
+          problem = "abort beat with nonzero tdata";
+        end
+        return problem;
+      end
+
       if (keep != 32'((64'd1 << count) - 1) || count == 0) begin
         problem = $sformatf("tkeep %08h is not contiguous from byte 0", keep);
       end else if (!last && count != 32) begin
@@ -203,10 +216,13 @@ package iseo_dss_model;
         records.push_back(record);
       end
 
-      // resynchronize at tlast
+      // a tlast inside a record is a fault, and the parser starts again after it
       if (last && buffer.size() != 0) begin
-        aborts++;
+        broken++;
         buffer.delete();
+        if (problem == "") begin
+          problem = "tlast beat ends inside a record";
+        end
       end
       return problem;
     endfunction
@@ -243,6 +259,11 @@ package iseo_dss_model;
     logic [63:0]  pending_mask;
     logic [63:0]  pending_full;
 
+    // functions whose first round since the core reset is still to come, and those that the
+    // running round took from it
+    logic [63:0]  full_pending;
+    logic [63:0]  full_taken;
+
     function new();
       reset_core();
     endfunction
@@ -276,6 +297,8 @@ package iseo_dss_model;
       pending = 0;
       pending_mask = '0;
       pending_full = '0;
+      full_pending = '1;
+      full_taken = '0;
     endfunction
 
     function bit selected(int address);
@@ -300,7 +323,9 @@ package iseo_dss_model;
       end
       running = 1;
       mask = new_mask;
-      full = new_full;
+      full_taken = full_pending & new_mask;
+      full = new_full | full_taken;
+      full_pending = full_pending & ~new_mask;
       round_number++;
       round_lines = 0;
       for (int f = 0; f < FUNCTIONS; f++) begin
@@ -333,6 +358,7 @@ package iseo_dss_model;
           generation[i]--;
         end
       end
+      full_pending = full_pending | full_taken;
       running = 0;
       round_number--;
     endfunction

@@ -245,27 +245,43 @@ module iseo_dss_tb;
     $finish;
   endtask
 
-  initial begin
-    $timeformat(-9, 3, " ns", 14);
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    case (test)
-      "workload":   traffic.workload();
-      "random":     traffic.random_traffic();
-      "lanes":      traffic.lanes();
-      "masks":      traffic.masks();
-      "wrap":       traffic.wrap();
-      "returns":    traffic.returns();
-      "core_reset": resets.core_reset_run();
-      "apb_reset":  resets.apb_reset_run();
-      "reset_min":  resets.minimum_resets();
+  task automatic run_one(input string name);
+    case (name)
+      "workload":    traffic.workload();
+      "random":      traffic.random_traffic();
+      "lanes":       traffic.lanes();
+      "masks":       traffic.masks();
+      "wrap":        traffic.wrap();
+      "returns":     traffic.returns();
+      "core_reset":  resets.core_reset_run();
+      "apb_reset":   resets.apb_reset_run();
+      "reset_min":   resets.minimum_resets();
+      "stamp_start": traffic.stamp_start();
+      "reset_start": resets.reset_start();
+      "abort_beat":  resets.abort_beat();
+      "latency":     traffic.latency();
       default: begin
-        $display("BENCH ERROR no run named %0s", test);
+        $display("BENCH ERROR no run named %0s", name);
         steps.errors++;
       end
     endcase
     steps.finish();
+  endtask
+
+  // a run may name several tests, separated by commas, each starting from both resets
+  initial begin
+    int first;
+    $timeformat(-9, 3, " ns", 14);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        run_one(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     verdict();
   end
 

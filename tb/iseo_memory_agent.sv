@@ -15,10 +15,11 @@ module iseo_memory_agent (
   localparam int DATA_RAW = 1;
   localparam int DATA_MIXED = 2;
 
-  // returns due together can slip 31 cycles past their due time, so latencies stay 32 below the bound
   localparam int LATENCY_BOUND = 200;
-  localparam int LATENCY_CEILING = 168;
 
+  // Returns due together can slip 31 cycles past their due time, so latencies stay 32 below
+  // the bound. A fixed latency gives at most one due return a cycle and may go up to the bound.
+  int          latency_ceiling = 168;
   int          latency_min = 10;
   int          latency_max = 20;
   int          data_mode = DATA_MIXED;
@@ -212,7 +213,7 @@ module iseo_memory_agent (
 
     // request taken
     if (rdreq_valid && rdreq_ready) begin
-      high = latency_max < LATENCY_CEILING ? latency_max : LATENCY_CEILING;
+      high = latency_max < latency_ceiling ? latency_max : latency_ceiling;
       low = latency_min < 1 ? 1 : latency_min;
       if (low > high) begin
         low = high;

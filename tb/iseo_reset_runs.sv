@@ -1,4 +1,5 @@
 module iseo_reset_runs;
+  import iseo_dss_model::*;
 
   localparam int HIGH = 0;
   localparam int RANDOM = 1;
@@ -310,6 +311,269 @@ module iseo_reset_runs;
         clear_aborted();
       end
     end
+  endtask
+
+  // lines written before a core reset
+  int          dirty_lines [$];
+
+  function automatic void write_dirty(input logic [63:0] functions, input int count);
+    int address;
+    dirty_lines.delete();
+    for (int f = 0; f < 64; f++) begin
+      if (!functions[f]) begin
+        continue;
+      end
+      for (int k = 0; k < count; k++) begin
+        address = (f << 8) | $urandom_range(255);
+        dirty_lines.push_back(address);
+        iseo_dss_tb.updates.send(address);
+      end
+    end
+  endfunction
+
+  // read right after the round, while the model still holds its requests
+  function automatic void check_dirty_sent(input logic [63:0] functions);
+    foreach (dirty_lines[i]) begin
+      if (functions[function_of(dirty_lines[i])] && !iseo_dss_tb.board.model.requested[dirty_lines[i]]) begin
+        iseo_dss_tb.steps.fail($sformatf("line %04h written before the core reset was not sent in the first round of function %0d after it",
+                                         dirty_lines[i], function_of(dirty_lines[i])));
+      end
+    end
+  endfunction
+
+  task automatic quiet_after_clear(input int cycles);
+    longint requests;
+    requests = iseo_dss_tb.board.requests_total;
+    iseo_dss_tb.steps.core_cycles(cycles);
+    if (iseo_dss_tb.board.requests_total != requests || iseo_dss_tb.rdreq_valid) begin
+      iseo_dss_tb.steps.fail("a read was requested after the core reset with no START written since");
+    end
+  endtask
+
+  // a core reset inside the START handshake, and STARTs written during the reset and the clear
+  task automatic reset_start();
+    bit          accepted;
+    int          target;
+    int          dropped;
+    int          running;
+    longint      requests;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [31:0] value;
+
+    iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 20, DATA_ZERO);
+    iseo_dss_tb.steps.power_up(50.0, 50.0);
+    iseo_dss_tb.steps.round(64'hf0, 64'hf0, 20000);
+
+    // The CTRL write starts one apb_clk cycle after the call and is accepted 25 ns later. The
+    // reset falls from that acceptance to 75 ns after it, past the registers seeing the core's
+    // acknowledge. The START is abandoned wherever the reset falls, and each function's first
+    // round after the reset sends all its lines.
+    running = 0;
+    for (int offset = 0; offset < 26; offset++) begin
+      first = offset % 2 == 0 ? 64'h30 : 64'hc0;
+      second = first ^ 64'hf0;
+      write_dirty(64'hf0, 6);
+      iseo_dss_tb.steps.wait_directed();
+      iseo_dss_tb.steps.configure(first, '0);
+      requests = iseo_dss_tb.board.requests_total;
+      @(negedge iseo_dss_tb.apb_clk);
+      fork
+        begin
+          #(35.0 + offset * 3.0 + $urandom_range(300) / 100.0);
+          iseo_dss_tb.core_reset(40.0);
+        end
+      join_none
+      iseo_dss_tb.steps.start(first, '0, accepted);
+      #100.0;
+      while (!iseo_dss_tb.core_rst_n) begin
+        @(negedge iseo_dss_tb.core_clk);
+      end
+      if (iseo_dss_tb.board.requests_total != requests) begin
+        running++;
+      end
+      iseo_dss_tb.steps.wait_clear();
+      quiet_after_clear(60);
+      clear_aborted();
+      iseo_dss_tb.steps.round(first, '0, 20000);
+      check_dirty_sent(first);
+      iseo_dss_tb.steps.round(first & 64'h50, '0, 20000);
+      iseo_dss_tb.steps.round(second, '0, 20000);
+      check_dirty_sent(second);
+    end
+    $display("%t NOTE %0d of 26 core resets met a round that had already requested reads", $realtime, running);
+
+    // A START written just before the core reset falls may be accepted before the registers see
+    // the reset. It is dropped, so no round runs after the clear. A START once they see it is refused.
+    write_dirty(64'hf0, 6);
+    iseo_dss_tb.steps.wait_directed();
+    iseo_dss_tb.steps.configure(64'h30, '0);
+    dropped = 0;
+    for (int lead = 5; lead <= 35; lead += 5) begin
+      fork
+        begin
+          #(lead * 1.0);
+          iseo_dss_tb.core_reset(400.0);
+        end
+      join_none
+      iseo_dss_tb.steps.start(64'h30, '0, accepted);
+      if (accepted && !iseo_dss_tb.core_rst_n) begin
+        dropped++;
+      end
+      iseo_dss_tb.steps.apb_cycles(6);
+      iseo_dss_tb.steps.start(64'h30, '0, accepted);
+      if (accepted) begin
+        iseo_dss_tb.steps.fail("START accepted while the registers see the core reset");
+      end
+      while (!iseo_dss_tb.core_rst_n) begin
+        @(negedge iseo_dss_tb.core_clk);
+      end
+      iseo_dss_tb.steps.wait_clear();
+      quiet_after_clear(100);
+      clear_aborted();
+    end
+    $display("%t NOTE %0d of 7 STARTs were accepted after the core reset fell and then dropped", $realtime, dropped);
+    if (dropped == 0) begin
+      iseo_dss_tb.steps.fail("bench fault: no START was accepted between the fall of the core reset and the registers seeing it");
+    end
+
+    // START in the tag clear, taken when the clear ends
+    iseo_dss_tb.core_reset(40.0);
+    iseo_dss_tb.steps.apb_cycles(3);
+    target = iseo_dss_tb.board.rounds_ended + 1;
+    iseo_dss_tb.steps.start(64'h30, '0, accepted);
+    if (!accepted || iseo_dss_tb.board.live()) begin
+      iseo_dss_tb.steps.fail("bench fault: the START did not fall in the tag clear");
+    end
+    iseo_dss_tb.steps.read(STATUS, value);
+    iseo_dss_tb.steps.wait_rounds(target, 20000);
+    iseo_dss_tb.steps.wait_not_busy();
+    check_dirty_sent(64'h30);
+    clear_aborted();
+    iseo_dss_tb.steps.round(64'hc0, '0, 20000);
+    check_dirty_sent(64'hc0);
+    iseo_dss_tb.steps.round(64'hf0, '0, 20000);
+  endtask
+
+  // a dma that sees only the beats, never the reset
+  dma_model    stream_parser;
+  bit          parse_stream = 0;
+  longint      parsed_records = 0;
+
+  initial begin
+    stream_parser = new();
+  end
+
+  always @(posedge iseo_dss_tb.core_clk) begin
+    string   problem;
+    record_t record;
+    if (parse_stream && iseo_dss_tb.rec_tvalid && iseo_dss_tb.rec_tready) begin
+      problem = stream_parser.beat(iseo_dss_tb.rec_tdata, iseo_dss_tb.rec_tkeep, iseo_dss_tb.rec_tlast);
+      if (problem != "") begin
+        iseo_dss_tb.steps.fail($sformatf("dma that sees no reset: %0s", problem));
+      end
+      while (stream_parser.records.size() != 0) begin
+        record = stream_parser.records.pop_front();
+        parsed_records++;
+        if (!(int'(record.header[1:0]) == RECORD_LINE && !record.last) &&
+            !(int'(record.header[1:0]) == RECORD_END && record.last)) begin
+          iseo_dss_tb.steps.fail($sformatf("dma that sees no reset: record %016h%0s", record.header,
+                                           record.last ? " ends a tlast beat" : ""));
+        end
+      end
+    end
+  end
+
+  // rec_tready is high for exactly one sampling edge
+  task automatic step_beat();
+    iseo_dss_tb.dma.pattern.mode = HIGH;
+    @(negedge iseo_dss_tb.core_clk);
+    iseo_dss_tb.dma.pattern.mode = LOW;
+    @(negedge iseo_dss_tb.core_clk);
+  endtask
+
+  // state of the dma after the beats it has taken: 0 inside a split end-of-round header, 1 inside
+  // a split line header, 2 inside a line payload, 3 between two line records
+  function automatic bit parser_in(input int state, input longint round_beats);
+    int size;
+    size = iseo_dss_tb.board.dma.buffer.size();
+    case (state)
+      0:       return size > 0 && size < 8 && iseo_dss_tb.board.dma.buffer[0][1:0] == 2'(RECORD_END);
+      1:       return size > 0 && size < 8 && iseo_dss_tb.board.dma.buffer[0][1:0] == 2'(RECORD_LINE);
+      2:       return size >= 8;
+      default: return size == 0 && round_beats > 0;
+    endcase
+  endfunction
+
+  // The stream is let through one beat at a time until the dma is in the wanted state, then the
+  // core is reset with the next beat waiting. The first beat after the reset must be the null
+  // abort beat, and a dma that never saw the reset must find the next record after it.
+  task automatic abort_beat();
+    string       states [4] = '{"inside a split end-of-round header", "inside a split line header",
+                                "inside a line payload", "between two records"};
+    bit          accepted;
+    bit          found;
+    int          target;
+    int          resets;
+    longint      beats;
+    logic [63:0] functions;
+
+    iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 20, DATA_MIXED);
+    parse_stream = 1;
+    iseo_dss_tb.steps.power_up(50.0, 50.0);
+    resets = 1;
+    iseo_dss_tb.steps.round(64'hf00, 64'hf00, 20000);
+
+    for (int scenario = 0; scenario < 8; scenario++) begin
+      found = 0;
+      for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+        functions = 64'h100 << (attempt % 4);
+        write_dirty(functions, $urandom_range(12, 2));
+        iseo_dss_tb.steps.wait_directed();
+        iseo_dss_tb.dma.pattern.mode = LOW;
+        target = iseo_dss_tb.board.rounds_ended + 1;
+        iseo_dss_tb.steps.start(functions, '0, accepted);
+        beats = iseo_dss_tb.board.beats_total;
+        @(negedge iseo_dss_tb.core_clk);
+        while (iseo_dss_tb.board.rounds_ended < target && !found) begin
+          if (parser_in(scenario % 4, iseo_dss_tb.board.beats_total - beats)) begin
+            found = 1;
+          end else begin
+            step_beat();
+          end
+        end
+        if (!found) begin
+          iseo_dss_tb.dma.pattern.mode = HIGH;
+          iseo_dss_tb.steps.wait_not_busy();
+        end
+      end
+      if (!found) begin
+        iseo_dss_tb.steps.fail($sformatf("bench fault: the stream never stopped with the dma %0s", states[scenario % 4]));
+        continue;
+      end
+      $display("%t NOTE core reset with the dma %0s (%0d bytes held)", $realtime, states[scenario % 4],
+               iseo_dss_tb.board.dma.buffer.size());
+
+      // the second pass keeps rec_tready low through the reset and 30 cycles after it
+      iseo_dss_tb.steps.core_cycles($urandom_range(8));
+      iseo_dss_tb.core_reset(40.0);
+      resets++;
+      iseo_dss_tb.steps.first_cycle_accesses(scenario < 4);
+      if (scenario >= 4) begin
+        iseo_dss_tb.steps.core_cycles(30);
+        iseo_dss_tb.dma.pattern.mode = HIGH;
+      end
+      iseo_dss_tb.steps.wait_clear();
+      clear_aborted();
+      iseo_dss_tb.steps.round(64'hf00, 64'hf00, 20000);
+    end
+
+    iseo_dss_tb.steps.round(64'hf00, '0, 20000);
+    if (stream_parser.aborts != resets || parsed_records != iseo_dss_tb.board.records_total) begin
+      iseo_dss_tb.steps.fail($sformatf("the dma that sees no reset found %0d aborts and %0d records; %0d core resets and %0d records were sent",
+                                       stream_parser.aborts, parsed_records, resets, iseo_dss_tb.board.records_total));
+    end
+    parse_stream = 0;
   endtask
 
 endmodule

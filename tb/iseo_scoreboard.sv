@@ -487,8 +487,8 @@ module iseo_scoreboard (
     beats_total++;
     last_beat_cycle = cycle;
     if (expect_abort) begin
-      if (rec_tdata[63:0] != 64'h3 || rec_tkeep != 32'h000000ff || !rec_tlast) begin
-        fail($sformatf("first beat after the core reset is %016h keep %08h last %0d, not the abort record",
+      if (rec_tdata != '0 || rec_tkeep != '0 || !rec_tlast) begin
+        fail($sformatf("first beat after the core reset is %016h keep %08h last %0d, not the null abort beat",
                        rec_tdata[63:0], rec_tkeep, rec_tlast));
       end
       expect_abort = 0;
@@ -500,7 +500,7 @@ module iseo_scoreboard (
       fail(problem);
     end
     if (dma.aborts != aborts_before) begin
-      fail("tlast inside a record with no core reset");
+      fail("abort beat with no core reset");
     end
     while (dma.records.size() != 0) begin
       record = dma.records.pop_front();

@@ -21,6 +21,25 @@ module iseo_traffic_runs;
     return {$urandom, $urandom};
   endfunction
 
+  // reads per cycle in percent, over 1,536 reads of a round with full bits on all-zero lines
+  task automatic line_rate(input logic [63:0] functions, output real rate);
+    bit     accepted;
+    int     target;
+    longint base;
+    longint window_start;
+    longint window_end;
+    base = iseo_dss_tb.board.requests_total;
+    target = iseo_dss_tb.board.rounds_ended + 1;
+    iseo_dss_tb.steps.start(functions, functions, accepted);
+    iseo_dss_tb.steps.wait_requests(base + 256, 20000);
+    window_start = iseo_dss_tb.board.cycle;
+    iseo_dss_tb.steps.wait_requests(base + 1792, 20000);
+    window_end = iseo_dss_tb.board.cycle;
+    rate = 153600.0 / real'(window_end - window_start);
+    iseo_dss_tb.steps.wait_rounds(target, 20000);
+    iseo_dss_tb.steps.wait_not_busy();
+  endtask
+
   // sustained workload
   task automatic workload();
     bit          accepted;
@@ -32,12 +51,16 @@ module iseo_traffic_runs;
     longint      window_end;
     longint      idle;
     int          waited;
+    real         rate;
     logic [63:0] mask;
     logic [63:0] full;
     logic [31:0] value;
 
     iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 20, DATA_MIXED);
     iseo_dss_tb.steps.power_up(60.0, 50.0);
+
+    // the first round of a function after the reset sends all of its lines
+    iseo_dss_tb.steps.round(64'h8000_0000_0000_0001, 64'h8000_0000_0000_0001, 4000);
 
     // scan rate with only words 0 and 255 of bank 0 dirty
     for (int s = 0; s < 4; s++) begin
@@ -54,18 +77,10 @@ module iseo_traffic_runs;
       $display("FIGURE scan_cycles %0d", last - first + 1);
     end
 
-    // line rate on all-zero lines
+    // line rate on all-zero lines at a short return latency, the figure comes from the latency run
     iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 20, DATA_ZERO);
-    base = iseo_dss_tb.board.requests_total;
-    target = iseo_dss_tb.board.rounds_ended + 1;
-    iseo_dss_tb.steps.start(64'h0000_0000_0000_ff00, 64'h0000_0000_0000_ff00, accepted);
-    iseo_dss_tb.steps.wait_requests(base + 256, 20000);
-    window_start = iseo_dss_tb.board.cycle;
-    iseo_dss_tb.steps.wait_requests(base + 1792, 20000);
-    window_end = iseo_dss_tb.board.cycle;
-    $display("FIGURE line_rate_pct %0.2f", 153600.0 / real'(window_end - window_start));
-    iseo_dss_tb.steps.wait_rounds(target, 20000);
-    iseo_dss_tb.steps.wait_not_busy();
+    line_rate(64'h0000_0000_0000_ff00, rate);
+    $display("%t NOTE line rate %0.2f%% at a return latency of 10 to 20 cycles", $realtime, rate);
 
     // stream rate on incompressible lines
     iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 20, DATA_RAW);
@@ -237,6 +252,9 @@ module iseo_traffic_runs;
 
     iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 30, DATA_MIXED);
     iseo_dss_tb.steps.power_up(50.0, 50.0);
+
+    // every function has its first round after the reset, which sends all lines, before the checks
+    iseo_dss_tb.steps.round('1, '1, 80000);
 
     // two updates to one tag word two cycles apart on every lane, between rounds
     for (int i = 0; i < 64; i++) begin
@@ -410,7 +428,9 @@ module iseo_traffic_runs;
 
     iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 40, DATA_MIXED);
     iseo_dss_tb.steps.power_up(50.0, 50.0);
-    iseo_dss_tb.steps.round(64'hf, 64'hf, 20000);
+
+    // every function has its first round after the reset, which sends all lines, before the checks
+    iseo_dss_tb.steps.round('1, '1, 80000);
 
     // lines of four functions written between rounds
     for (int f = 0; f < 4; f++) begin
@@ -653,6 +673,330 @@ module iseo_traffic_runs;
     return_after_last(3, 8);
     return_after_last(3, 60);
     iseo_dss_tb.steps.round(64'h8000_0000_0000_0008, '0, 20000);
+  endtask
+
+  // port log for the runs that follow single lines and tags
+  longint      port_cycle = 0;
+  bit          log_requests = 0;
+  longint      logged_cycle [$];
+  int          logged_address [$];
+  int          logged_round [$];
+  bit          log_tags = 0;
+  longint      tag_request [32];
+  longint      tag_return [32];
+  int          turnaround_min = 1000000;
+  int          turnaround_samples = 0;
+
+  initial begin
+    for (int t = 0; t < 32; t++) begin
+      tag_request[t] = -1;
+      tag_return[t] = -1;
+    end
+  end
+
+  always @(posedge iseo_dss_tb.core_clk) begin
+    int tag;
+    port_cycle++;
+    if (log_tags && iseo_dss_tb.rdret_valid) begin
+      tag_return[iseo_dss_tb.rdret_tag] = port_cycle;
+    end
+    if (iseo_dss_tb.rdreq_valid && iseo_dss_tb.rdreq_ready) begin
+      tag = int'(iseo_dss_tb.rdreq_tag);
+      if (log_requests) begin
+        logged_cycle.push_back(port_cycle);
+        logged_address.push_back(int'(iseo_dss_tb.rdreq_addr));
+        logged_round.push_back(iseo_dss_tb.board.model.round_number);
+      end
+      if (log_tags) begin
+        if (tag_return[tag] > tag_request[tag]) begin
+          turnaround_samples++;
+          if (port_cycle - tag_return[tag] < turnaround_min) begin
+            turnaround_min = int'(port_cycle - tag_return[tag]);
+          end
+        end
+        tag_request[tag] = port_cycle;
+      end
+    end
+  end
+
+  function automatic bit requested_in(int address, int round);
+    foreach (logged_address[i]) begin
+      if (logged_address[i] == address && logged_round[i] == round) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic longint first_request_of(int round);
+    foreach (logged_round[i]) begin
+      if (logged_round[i] == round) begin
+        return logged_cycle[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Lines of the first words of the scan are written in every cycle around a round start, and
+  // lines of words 128 to 131 around the scan's read of their word. The offset is taken from the
+  // round's first request, which comes at a fixed time after the scan reads word 0, since a
+  // reference line in word 0 of bank 0 is written before every START. Each written line must go
+  // out in that round or in the next one, and for every word a single cycle must divide the two.
+  task automatic stamp_start();
+    logic [63:0] mask;
+    int          start_first;
+    int          start_span;
+    int          middle_first;
+    int          middle_span;
+    int          rounds;
+    bit          accepted;
+    int          target;
+    int          round;
+    int          start_offset;
+    int          middle_offset;
+    int          word;
+    int          bank;
+    int          sent_from;
+    int          line_address [$];
+    int          line_round [$];
+    int          line_word [$];
+    longint      line_written [$];
+    longint      round_first [int];
+    longint      round_accept [int];
+    int          start_lines [4];
+    int          middle_lines [4];
+    int          words [10] = '{0, 1, 2, 3, 4, 5, 128, 129, 130, 131};
+    int          this_last;
+    int          next_first;
+    int          earliest;
+    int          latest;
+    int          this_count;
+    int          next_count;
+    int          before_accept;
+    longint      first;
+    longint      distance;
+    bit          in_round;
+    bit          in_next;
+
+    mask = 64'h0000_0001_0000_0003;
+    start_first = 20;
+    start_span = 48;
+    middle_first = -24;
+    middle_span = 24;
+    rounds = 2 * start_span;
+    void'($value$plusargs("rounds=%d", rounds));
+    iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 20, DATA_ZERO);
+    iseo_dss_tb.steps.power_up(50.0, 50.0);
+    iseo_dss_tb.steps.round(mask, mask, 20000);
+    log_requests = 1;
+
+    for (int r = 0; r <= rounds; r++) begin
+      round = iseo_dss_tb.board.model.round_number + 1;
+      target = iseo_dss_tb.board.rounds_ended + 1;
+      sent_from = iseo_dss_tb.updates.sent_cycle.size();
+
+      // reference line, the first one the round reads
+      iseo_dss_tb.updates.send((r % 4) << 4);
+      iseo_dss_tb.steps.wait_directed();
+
+      // lane n writes word n, or in the second half of the sweep words 4, 5, 0 and 1, in a bank
+      // that neither this round nor the one before used
+      for (int n = 0; n < 4; n++) begin
+        word = (r / start_span) % 2 == 0 ? n : (n + 4) % 6;
+        bank = 4 * n + 1 + r % 3;
+        start_lines[n] = (word << 6) | (((r / 3) % 4) << 4) | bank;
+        bank = 4 * n + 1 + (r + 1) % 3;
+        middle_lines[n] = ((128 + n) << 6) | (((r / 3) % 4) << 4) | bank;
+      end
+
+      fork
+        iseo_dss_tb.steps.start(mask, '0, accepted);
+        if (r < rounds) begin
+          start_offset = start_first + r % start_span;
+          while (!(iseo_dss_tb.apb_psel && iseo_dss_tb.apb_penable && iseo_dss_tb.apb_pwrite &&
+                   iseo_dss_tb.apb_paddr == CTRL)) begin
+            @(negedge iseo_dss_tb.core_clk);
+          end
+          iseo_dss_tb.steps.core_cycles(start_offset);
+          @(negedge iseo_dss_tb.core_clk);
+          for (int n = 0; n < 4; n++) begin
+            iseo_dss_tb.updates.send(start_lines[n]);
+          end
+        end
+        if (r < rounds) begin
+          first = -1;
+          while (first < 0) begin
+            @(negedge iseo_dss_tb.core_clk);
+            first = first_request_of(round);
+          end
+          middle_offset = middle_first + r % middle_span;
+          while (port_cycle < first + 126 + middle_offset) begin
+            @(negedge iseo_dss_tb.core_clk);
+          end
+          for (int n = 0; n < 4; n++) begin
+            iseo_dss_tb.updates.send(middle_lines[n]);
+          end
+        end
+      join
+      if (!accepted) begin
+        iseo_dss_tb.steps.fail("START refused while idle");
+      end
+      round_accept[round] = iseo_dss_tb.board.scan_floor;
+      iseo_dss_tb.steps.wait_rounds(target, 20000);
+      iseo_dss_tb.steps.wait_not_busy();
+      round_first[round] = first_request_of(round);
+
+      for (int i = sent_from; i < iseo_dss_tb.updates.sent_cycle.size(); i++) begin
+        if ((iseo_dss_tb.updates.sent_address[i] & ~32'h30) == 0) begin
+          continue;
+        end
+        line_address.push_back(iseo_dss_tb.updates.sent_address[i]);
+        line_written.push_back(iseo_dss_tb.updates.sent_cycle[i]);
+        line_round.push_back(round);
+        line_word.push_back(word_index_of(iseo_dss_tb.updates.sent_address[i]));
+      end
+    end
+
+    // every line goes out in exactly one of the two rounds
+    foreach (line_address[i]) begin
+      in_round = requested_in(line_address[i], line_round[i]);
+      in_next = requested_in(line_address[i], line_round[i] + 1);
+      distance = line_written[i] - round_first[line_round[i]];
+      if (!in_round && !in_next) begin
+        iseo_dss_tb.steps.fail($sformatf("line %04h written in cycle %0d (%0d from the first request of round %0d) went out in neither that round nor the next",
+                                         line_address[i], line_written[i], distance, line_round[i]));
+      end else if (in_round && in_next) begin
+        iseo_dss_tb.steps.fail($sformatf("line %04h written in cycle %0d (%0d from the first request of round %0d) went out in both that round and the next",
+                                         line_address[i], line_written[i], distance, line_round[i]));
+      end
+    end
+
+    // one cut for each word
+    foreach (words[w]) begin
+      this_last = -1000000;
+      next_first = 1000000;
+      this_count = 0;
+      next_count = 0;
+      before_accept = 0;
+      earliest = 1000000;
+      latest = -1000000;
+      foreach (line_address[i]) begin
+        if (line_word[i] != words[w]) begin
+          continue;
+        end
+        distance = line_written[i] - round_first[line_round[i]];
+        if (distance < earliest) begin
+          earliest = int'(distance);
+        end
+        if (distance > latest) begin
+          latest = int'(distance);
+        end
+        if (line_written[i] < round_accept[line_round[i]]) begin
+          before_accept++;
+        end
+        if (requested_in(line_address[i], line_round[i])) begin
+          this_count++;
+          if (distance > this_last) begin
+            this_last = int'(distance);
+          end
+        end else begin
+          next_count++;
+          if (distance < next_first) begin
+            next_first = int'(distance);
+          end
+        end
+      end
+      if (this_count == 0 || next_count == 0 || (words[w] < 128 && before_accept == 0)) begin
+        iseo_dss_tb.steps.fail($sformatf("bench fault: the sweep of word %0d has %0d lines in their round, %0d in the next and %0d written before the START was taken",
+                                         words[w], this_count, next_count, before_accept));
+      end else if (this_last >= next_first) begin
+        iseo_dss_tb.steps.fail($sformatf("word %0d: a line written %0d cycles from the first request went out in the next round, another written %0d cycles from it in its own",
+                                         words[w], next_first, this_last));
+      end else if (next_first != this_last + 1) begin
+        iseo_dss_tb.steps.fail($sformatf("bench fault: the sweep of word %0d missed the cycles between %0d and %0d", words[w], this_last, next_first));
+      end else begin
+        $display("%t NOTE word %0d: of lines written %0d to %0d cycles from the round's first request, those up to %0d go out in it (%0d lines) and later ones in the next round (%0d)",
+                 $realtime, words[w], earliest, latest, this_last, this_count, next_count);
+      end
+    end
+    log_requests = 0;
+  endtask
+
+  // the largest return latency that sustains the line-rate goal, and correct results at the bound
+  task automatic latency();
+    int          sustained = 61;
+    int          turnaround;
+    int          waited;
+    real         rate;
+    real         slower;
+    bit          accepted;
+    logic [31:0] value;
+
+    iseo_dss_tb.steps.environment(HIGH, HIGH, 100, 100, DATA_ZERO);
+    iseo_dss_tb.memory.latency_ceiling = 200;
+    iseo_dss_tb.steps.power_up(50.0, 50.0);
+
+    // At 100 cycles of latency the tags are the only limit, so a returned tag is issued again as
+    // soon as the block allows, and the shortest gap from return to request is its own turnaround.
+    log_tags = 1;
+    iseo_dss_tb.steps.round(64'hfff, 64'hfff, 40000);
+    log_tags = 0;
+    turnaround = turnaround_min;
+    $display("%t NOTE a returned tag is requested again %0d cycles after its return at the earliest (%0d tags reissued)",
+             $realtime, turnaround, turnaround_samples);
+    if (turnaround != 3 || turnaround_samples < 1000) begin
+      iseo_dss_tb.steps.fail($sformatf("tag turnaround %0d cycles over %0d reissues, expected 3, which leaves %0d cycles of the 64-cycle round trip to the latency",
+                                       turnaround, turnaround_samples, sustained));
+    end
+
+    // line rate at that latency and one cycle above it
+    iseo_dss_tb.steps.environment(HIGH, HIGH, sustained, sustained, DATA_ZERO);
+    line_rate(64'h0000_0000_0000_ff00, rate);
+    $display("FIGURE line_rate_pct %0.2f", rate);
+    iseo_dss_tb.steps.environment(HIGH, HIGH, sustained + 1, sustained + 1, DATA_ZERO);
+    line_rate(64'h0000_0000_00ff_0000, slower);
+    $display("%t NOTE line rate %0.2f%% at a latency of %0d cycles and %0.2f%% at %0d", $realtime, rate, sustained, slower, sustained + 1);
+    if (rate < 49.5) begin
+      iseo_dss_tb.steps.fail($sformatf("the line rate is %0.2f%% at a latency of %0d cycles, which should sustain 49.5%%", rate, sustained));
+    end
+    if (slower >= 49.5) begin
+      iseo_dss_tb.steps.fail($sformatf("the line rate is still %0.2f%% at a latency of %0d cycles, beyond the largest that should sustain it",
+                                       slower, sustained + 1));
+    end
+
+    // every read returned at the bound, with mixed data and stream backpressure
+    iseo_dss_tb.steps.environment(HIGH, RANDOM, 200, 200, DATA_MIXED);
+    iseo_dss_tb.dma.pattern.percent = 70;
+    iseo_dss_tb.memory.latency_peak = 0;
+    iseo_dss_tb.steps.update_traffic(30, 64'hff, 64);
+    iseo_dss_tb.steps.round(64'hff, 64'h3, 80000);
+    iseo_dss_tb.steps.update_traffic(0, '0, 64);
+    iseo_dss_tb.steps.core_cycles(10);
+    iseo_dss_tb.steps.round(64'hff, '0, 80000);
+    if (iseo_dss_tb.memory.latency_peak != 200) begin
+      iseo_dss_tb.steps.fail($sformatf("bench fault: longest return latency %0d, not the bound", iseo_dss_tb.memory.latency_peak));
+    end
+
+    // thirty-two reads outstanding at the bound across a minimum core reset
+    iseo_dss_tb.steps.environment(HIGH, HIGH, 200, 200, DATA_MIXED);
+    iseo_dss_tb.steps.start(64'hf00, 64'hf00, accepted);
+    waited = 0;
+    while (iseo_dss_tb.board.outstanding_count < 32 && waited < 4000) begin
+      @(negedge iseo_dss_tb.core_clk);
+      waited++;
+    end
+    if (iseo_dss_tb.board.outstanding_count < 32) begin
+      iseo_dss_tb.steps.fail($sformatf("only %0d reads outstanding before the reset", iseo_dss_tb.board.outstanding_count));
+    end
+    iseo_dss_tb.core_reset(40.0);
+    iseo_dss_tb.steps.wait_clear();
+    if (iseo_dss_tb.memory.pending_tag.size() != 0) begin
+      iseo_dss_tb.steps.fail("bench fault: returns of reads issued before the reset still due after the clear");
+    end
+    iseo_dss_tb.steps.read(STATUS, value);
+    iseo_dss_tb.steps.write(STATUS, 32'h4);
+    iseo_dss_tb.steps.read(RET_ERRORS, value);
+    iseo_dss_tb.steps.round(64'hf00, 64'hf00, 80000);
   endtask
 
 endmodule
