@@ -103,7 +103,7 @@ The two core units are built from these modules:
    * - ``u_data.u_stream``
      - ``iseo_stream_port``
      - 1
-     - stream port register, two skid entries, abort record
+     - stream port register, two skid entries, abort beat
 
 SRAMs, clock gates and synchronizers are instantiated only through the wrappers
 ``iseo_sram_256x32``, ``iseo_sram_64x256``, ``iseo_clock_gate`` and
@@ -224,9 +224,10 @@ This is the polynomial x^8 + x^6 + x^5 + x^4 + 1 with the all-zero state let in.
 From 0 the sequence runs 0x00, 0x01, 0x02, 0x04, 0x08, 0x11, 0x23, 0x47 and on,
 and returns to 0x00 from 0x80 after 256 steps.
 
-An update to a line of function f writes one of two stamps, chosen in its read
-data cycle from one snapshot of ``gen[f]``, the mask and the bank's scan
-position:
+An update to a line of function f writes one of two stamps. The stamp is judged
+at the update's write-back edge, from ``gen[f]``, the round's mask and the bank's
+scan position as they stand after the edge before it. A scan read granted at
+that earlier edge counts as already read, since the write comes after it.
 
 .. list-table::
    :header-rows: 1
@@ -240,13 +241,30 @@ position:
        read)
      - ``gen[f]`` + 1
 
-All three are taken in the read data cycle. A generation looked up a cycle
-earlier than the round state loses a line to a round start that falls between
-the two, as the Iseo-DSS protocol models, Findings, shows. Outside a round every
-bank's scan pointer rests past its last word, so every word counts as read. The
-scan takes a line of function f in the running round when f is in the mask and
-either its stamp equals ``gen[f]`` or the full bit of f is set. A full bit
-leaves the stamps unchanged.
+The lane takes all three a cycle earlier, in its read data cycle, as one
+snapshot, and counts a scan read of the word at the edge that ends that cycle as
+already read. This gives the stamp of the rule. The update's own read keeps the
+scan off the bank at the edge before, so only that counted read moves the scan
+position. A round start at the edge that ends the read data cycle changes
+``gen[f]`` and the mask, but a start is taken only while no round runs, when
+every word counts as read and the lane chooses ``gen[f]`` + 1. That is the value
+the start gives ``gen[f]`` of a selected function, and the one the rule gives an
+unselected function. A generation looked up a cycle earlier than the round state
+loses a line to a round start that falls between the two, as the Iseo-DSS
+protocol models, Findings, shows. Outside a round every bank's scan pointer
+rests past its last word, so every word counts as read.
+
+The scan position is compared with the word in the port cycle, and a round start
+in that cycle makes the lane count every word as unread, although the pointer
+then stands at word 0. This is safe only because the scan's first read comes
+four edges after the start (see `Scan`_). For an update accepted in cycle t with
+a start in its port cycle, the start edge is t+2 and the first scan read t+6,
+after the write-back at edge t+4 or t+5. A scan that could read at the edge
+after a start would need the lane to compare with word 0 instead.
+
+The scan takes a line of function f in the running round when f is in the mask
+and either its stamp equals ``gen[f]`` or the round's full bit of f is set. A
+full bit leaves the stamps unchanged.
 
 A stamp that is not rewritten equals ``gen[f]`` again after one period of the
 sequence, so a line that its function has not written for that many of its
@@ -260,6 +278,16 @@ register shifts in zeros, so it reaches 0 from any state within 8 cycles, well
 inside the minimum core reset. The latched mask and full bits have no reset,
 since their value matters only while a round runs and a start always loads them
 first.
+
+A 64-bit full-pending register beside them has one bit for each function. The
+core reset sets every bit, and a start clears the bits of the functions in its
+mask, behind a clock gate that the reset or a start opens. A start latches the
+round's full bits as ``FULL`` ORed with the pending bits as they stood before
+that clear. The tag clear leaves every stamp at 0, while a function's first
+round after the reset looks for the stamp 0x01, so without the pending bits
+every line not written since the reset would wait for the function's 256th
+round. With them, each function's first round after a core reset sends all its
+lines, whatever software wrote to ``FULL``.
 
 Update path
 -----------
@@ -449,6 +477,13 @@ free. The tag table has 32 entries of 14 bits, each behind its own clock gate,
 and an entry is written while its request waits on the port. A tag becomes
 outstanding one cycle after its transfer, which the return port register covers,
 since a return needs at least one cycle.
+
+A return at the ports in cycle r sits in the return register in cycle r+1, where
+``ret_accept`` clears its outstanding bit at edge r+2. The same tag can then be
+taken from the queue in cycle r+2 and stands on the request port from edge r+3.
+A tag's round trip is therefore the return latency plus 3 cycles, which sets the
+largest latency at which the 32 tags keep the line rate (see the Iseo-DSS
+interface, Read return).
 
 A request is issued only while the staging credits exceed the requests on the
 port and in the transfer register. A credit leaves with each transfer and
@@ -673,9 +708,10 @@ from a read decision to its landing is three cycles, so two entries allow at
 most two beats in three cycles, about 67% busy. The third entry keeps one beat a
 cycle with ``rec_tready`` high and leaves the ports unchanged.
 
-The reset loads the port register with the abort record and marks it valid,
+The reset loads the port register with the abort beat (``rec_tlast`` high,
+``rec_tkeep`` and ``rec_tdata`` zero) and marks it valid,
 while ``rec_tvalid`` is the valid bit ANDed with the inverted synchronized
-reset. The abort record is therefore presented in the first cycle after the
+reset. The abort beat is therefore presented in the first cycle after the
 reset ends, which synchronous resets allow in no other way. ``eor_sent`` is a
 registered pulse in the cycle after the transfer of the end-of-round beat.
 
@@ -855,7 +891,9 @@ Power grid
 
 The top level places feed points on M7 at a 30 um pitch. VDD straps lie on x =
 7.5 + 30i and VSS straps on x = 22.5 + 30i from the die's west edge, with a feed
-point on each strap every 30 um in y. The M7 straps are the block's supply pins.
+point on each strap every 30 um in y, the first 15 um above the south edge. The
+M7 straps are the block's supply pins, and the sign-off configuration lists the
+feed points as the supply's sources for the drop analysis.
 
 .. list-table::
    :header-rows: 1
@@ -876,11 +914,11 @@ point on each strap every 30 um in y. The M7 straps are the block's supply pins.
    * - M6
      - horizontal
      - a VDD and VSS pair of 0.416 um straps every 5 um
-     - 16.6% by width, 21.9% of the tracks in run R02
+     - 16.6% by width, 21.9% of the tracks in run R04
    * - M7
      - vertical
      - three 0.544 um straps 0.64 um apart, centred on each feed line
-     - 10.9% by width, about 12% of the tracks
+     - 10.9% by width, 14.4% of the tracks in run R04
 
 Strap widths are taken from the width table of the technology LEF (0.032, 0.16,
 0.288, 0.416 and 0.544 um on M6 and M7). The DRC deck caps both layers at 0.64
@@ -889,12 +927,6 @@ instead. The straps must leave at least 75% of the M6 and M7 tracks free for the
 return and staging paths, the packing network and the output bus. The vias
 between M6 and M7 use a cut pitch of 0.08 um, since the default arrays break the
 V6 spacing rule.
-
-The placed database of run R02 does not yet follow the M7 row. Each feed line
-carries two straps instead of three, centred 0.91 um west and 0.37 um east of
-the line, which is why M7 showed only 9.7% of its tracks, and VSS sits on the
-lines at 7.5 + 30i with VDD on those at 22.5 + 30i. The power grid stage must be
-corrected before any abstract is handed off.
 
 The estimated power is about 150 mW, 96 mW of it in the macros at full activity
 (3 mW for each tag bank and 8 mW for each 64x256 macro), or about 3.6 W/mm2. The
@@ -930,16 +962,48 @@ controller's clock spine ends. The farthest macro is about 420 um away by
 Manhattan distance. The budgets are 350 ps of insertion delay and 80 ps of skew
 at the slow corner, over every register and macro clock pin.
 
-The tree is built from BUFx12 buffers in SLVT, with sinks clustered in groups of
-up to 20 within 30 um, and clock wires estimated on M5. The macro clock pins are
-kept off the net while the tree is built and then joined to the nearest leaf of
-the register tree, so that the SRAMs are clocked with the registers that drive
-and capture them rather than by a macro tree of their own. Gated branches under
-a tree of their own have shown 84 ps of skew on this kit, so neither cap has
-much margin. If the far quadrant misses the insertion cap, the remedy is a
-preplaced trunk of large buffers on M6 and M7 with double width and spacing from
-the entry to four taps, about 100 ps to the far quadrant at the slow corner. No
-run has built the tree yet. The APB clock tree stays in the south-west corner.
+The core clock tree is the flow's own, built by the clock-tree stage in four
+levels below a trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placement
+   * - trunk
+     - BUFx16f, SLVT
+     - one buffer at the port, one every 120 um on the line to the middle of the
+       core, and one there that drives the four taps
+   * - tap
+     - BUFx16f, SLVT
+     - the centre of each quadrant of the core, so that the four trunk branches
+       have the same length
+   * - branch and twig
+     - BUFx12, SLVT
+     - two levels in each quadrant, at the centre of the group that each drives,
+       with a fanout of the cube root of the quadrant's leaf count, so that every
+       quadrant has the same depth
+   * - leaf
+     - ICGx3 or BUFx12, SLVT
+     - a clock gate, a buffer over a group of up to 20 free registers, or a buffer
+       of its own beside each SRAM clock pin
+
+A clock gate drives its registers directly, with no buffer below it, so that
+gated and free registers are the same number of stages from the port. A gate
+with more than 20 registers is cloned before the tree is built, one clone for
+each group of up to 20 nearby registers, with the clones sharing the enable and
+test-enable nets. Groups are formed by halving the longer side of their
+bounding box until each holds at most 20 pins, and the same rule forms the
+branch and twig groups. The SRAM clock pins (25 fF each) get their own leaf
+buffers, because a whole cluster's worth of load on a shared leaf made that leaf
+the latest. The SRAMs are then clocked by the same tree as the registers that
+drive and capture them.
+
+The APB clock tree is built by the stock tree builder from ``apb_clk`` and
+stays in the south-west corner. Clock wires are estimated on M5 before routing.
+The figures of each clock-tree run, and the trials that set the levels above,
+are in the runs record.
 
 Timing budgets
 --------------
@@ -949,7 +1013,8 @@ and nets, early and late. The SRAMs have a typical view only and are derated
 10%, so their clock to ``rd_out`` is 240 ps and their setup 55 ps. Setup
 uncertainty is 27 ps and hold uncertainty 8 ps. Hold is also checked at the fast
 corner (FF). Port budgets count from the mean clock arrival at the block's
-registers.
+registers with propagated clocks, as the Iseo-DSS interface, Timing budgets,
+states with what it asks of the top.
 
 .. list-table::
    :header-rows: 1
@@ -985,7 +1050,7 @@ tag clear, 256 cycles in which every tag word is written with 0. Updates are
 dropped and returns ignored without being counted until the clear ends. The
 return latency is bounded at 200 cycles, so every return of a read issued before
 the reset arrives inside the reset and the clear. The first beat after the reset
-is the abort record.
+is the abort beat.
 
 An APB reset alone returns the registers to their reset values. A running round
 finishes with the configuration it latched at its start.
@@ -1008,7 +1073,17 @@ finishes with the configuration it latched at its start.
 Both resets together need the longer of the two, 40 ns. The core side of the
 start crossing ignores a request that is still high from before a core reset
 until the tag clear ends. The clear lasts 233 ns, while the APB side drops its
-request at most 4 ``apb_clk`` cycles after the reset reaches the pin.
+request at most 4 ``apb_clk`` cycles after the reset reaches the pin. A START in
+transfer at a core reset therefore never starts a round. The registers clear
+BUSY and set ABORTED, and software writes START again. The full-pending bits
+make that round send every line of its functions, so the data would be right
+whichever way the start went.
+
+A round start waits for the clear. ``round_idle`` is low from the reset until
+the cycle after the last clear write, and both the crossing's take of a request
+and the round control's start require it. The start that follows resets the
+scan pointers, which the clear has walked to 256, and the first scan read comes
+four edges after it.
 
 Modes and scan
 --------------

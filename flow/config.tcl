@@ -56,6 +56,11 @@ set clock_wire_layer M5
 set routing_layer_adjustment 0.25
 
 # clock tree and repair
-set cts_buffer_cell BUFx12_ASAP7_75t_L
+set clock_gate_cell ICGx3_ASAP7_75t_SL
+set clock_leaf_cell BUFx12_ASAP7_75t_SL
+set clock_tree_cell BUFx12_ASAP7_75t_SL
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_leaf_size 20
+set trunk_step_um 120
 set hold_slack_margin 15
 set setup_slack_margin 0

@@ -2,6 +2,7 @@ source flow/common.tcl
 load_checkpoint 4_scan
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set reports $flow_out/reports
 
 proc center {object} {
@@ -19,98 +20,183 @@ proc slack_summary {label} {
     $label $setup $setup_total $hold $hold_slow]
 }
 
-# The tree builder would give the srams a macro tree of their own, clocked well ahead of the
-# registers that talk to them. Their clock pins come off the net for the build, and go onto the
-# register tree after it.
-set macro_pins {}
+# groups of at most limit points {x y object}, by halving the longer side
+proc split_points {points limit} {
+  set count [llength $points]
+  if {$count <= $limit} {
+    return [list $points]
+  }
+  set x_values [lsort -integer [lmap point $points {lindex $point 0}]]
+  set y_values [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis 1
+  if {[lindex $x_values end] - [lindex $x_values 0] >= [lindex $y_values end] - [lindex $y_values 0]} {
+    set axis 0
+  }
+  set sorted [lsort -integer -index $axis $points]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set cut [expr {$count * ($groups / 2) / $groups}]
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_points [lrange $sorted $cut end] $limit]]
+}
+
+proc group_center {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# a clock buffer at x, y driving the pins of points; answers its input as a point
+proc drive_points {name master_name x y points} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach point $points {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $x $y [$buffer findITerm A]]
+}
+
+# one buffer level over the points, a buffer for each group at its centre
+proc buffer_level {prefix master_name points limit} {
+  set level {}
+  set index 0
+  foreach group [split_points $points $limit] {
+    lappend level [drive_points ${prefix}_$index $master_name {*}[group_center $group] $group]
+    incr index
+  }
+  return $level
+}
+
+# clock gates split by place
+# A gate drives its registers with no buffer below it, so that gated and free registers sit the
+# same number of stages from the root. Gates with more registers than a leaf cluster are cloned,
+# one clone for each group of nearby registers.
+set gate_master [$db findMaster $clock_gate_cell]
+set gates {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
-    utl::error FLW 602 "[$inst getName] is not clocked straight from a clock port"
-  }
-  lappend macro_pins [list $pin [[lindex [$net getBTerms] 0] getName]]
-  $pin disconnect
 }
+set clones 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list {*}[center $iterm] $iterm]
+    }
+  }
+  set groups [split_points $sinks $clock_leaf_size]
+  lassign [group_center [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone$index]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$output getName]_clone$index]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [group_center $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+utl::info FLW 606 "[llength $gates] clock gates with $clones clones, at most $clock_leaf_size registers a gate"
 
-# tree
-# BUFx12 throughout in SLVT, with clock wires taken as M5 (set in prepare_design). Against the
-# LVT buffer this took about 70 ps off the insertion delay, and clusters of up to 20 sinks within
-# 30 um another 15 ps and 9 ps of skew.
-set clock_buffer [regsub {_[A-Z]+$} $cts_buffer_cell _SL]
-clock_tree_synthesis \
-  -root_buf $clock_buffer \
-  -buf_list $clock_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 \
-  -repair_clock_nets
-
-# leaf nets of the ungated tree, by the port they come from
+# core clock leaves
+# Every register and sram is one leaf driver below the taps: a clock gate, a buffer over up to
+# a cluster of free registers, or a buffer of its own at each sram, whose clock pin is as heavy
+# as a whole cluster.
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
 set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+set free_registers {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  set point [list {*}[center $iterm] $iterm]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaves $point
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend leaves [drive_points clk_macro_[llength $leaves] $clock_leaf_cell {*}[center $iterm] [list $point]]
+  } else {
+    lappend free_registers $point
   }
-  set driver ""
-  set has_flop 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set has_flop 1
-    }
-  }
-  if {$driver eq "" || !$has_flop || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    continue
-  }
-  set upstream $driver
-  set port ""
-  while {$port eq ""} {
-    set input_net [[$upstream findITerm A] getNet]
-    if {[llength [$input_net getBTerms]]} {
-      set port [[lindex [$input_net getBTerms] 0] getName]
-      break
-    }
-    set upstream ""
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set upstream [$iterm getInst]
-      }
-    }
-    if {$upstream eq "" || ![regexp {^BUF} [[$upstream getMaster] getName]]} {
-      break
-    }
-  }
-  if {$port ne ""} {
-    dict lappend leaves $port [list {*}[center $driver] $net]
-  }
+}
+set leaves [concat $leaves [buffer_level clk_leaf $clock_leaf_cell $free_registers $clock_leaf_size]]
+
+# quadrant trees
+# Two buffer levels below each tap, with a fanout that gives every quadrant the same depth.
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set quadrants {}
+foreach leaf $leaves {
+  lassign $leaf x y
+  dict lappend quadrants [expr {($x >= $middle_x) + 2 * ($y >= $middle_y)}] $leaf
+}
+set taps {}
+dict for {quadrant points} $quadrants {
+  set fanout [expr {max(2, int(ceil(pow([llength $points], 1.0 / 3))))}]
+  set twigs [buffer_level clk_twig_$quadrant $clock_tree_cell $points $fanout]
+  set branches [buffer_level clk_branch_$quadrant $clock_tree_cell $twigs $fanout]
+  set tap_x [expr {$quadrant % 2 ? ($middle_x + [$core xMax]) / 2 : ([$core xMin] + $middle_x) / 2}]
+  set tap_y [expr {$quadrant / 2 ? ($middle_y + [$core yMax]) / 2 : ([$core yMin] + $middle_y) / 2}]
+  lappend taps [drive_points clk_tap_$quadrant $clock_trunk_cell $tap_x $tap_y $branches]
+  utl::info FLW 607 [format "quadrant %d: %d leaves, fanout %d, %d twigs, %d branches" \
+    $quadrant [llength $points] $fanout [llength $twigs] [llength $branches]]
 }
 
-# each sram goes on the nearest leaf of its own clock
-foreach entry $macro_pins {
-  lassign $entry pin port
-  lassign [center $pin] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [dict get $leaves $port] {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 603 "no leaf of $port for [[$pin getInst] getName]"
-  }
-  $pin connect $best
-  utl::info FLW 604 [format "%s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+# trunk from the port to the taps
+# Repeaters lie on the straight line from the port to the middle of the core, one at the port
+# and one every trunk step, and the last one drives the four taps. The one at the port keeps
+# the load on the outside driver small.
+set centre_x $middle_x
+set centre_y $middle_y
+set head [drive_points clk_trunk_centre $clock_trunk_cell $centre_x $centre_y $taps]
+lassign [center [lindex [$port getBPins] 0]] port_x port_y
+set length [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
+set repeaters [expr {int($length / [ord::microns_to_dbu $trunk_step_um])}]
+for {set index $repeaters} {$index >= 0} {incr index -1} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set x [expr {int($port_x + $fraction * ($centre_x - $port_x))}]
+  set y [expr {int($port_y + $fraction * ($centre_y - $port_y))}]
+  set head [drive_points clk_trunk_$index $clock_trunk_cell $x $y [list $head]]
 }
+[lindex $head 2] connect $port_net
+utl::info FLW 608 [format "trunk of %d repeaters over %.0f um to the taps" $repeaters [ord::dbu_to_microns $length]]
+
+global_connect
+detailed_placement
+
+# apb clock tree
+# The apb registers sit in the southwest corner, and the stock builder serves them.
+clock_tree_synthesis \
+  -root_buf $clock_tree_cell \
+  -buf_list $clock_tree_cell \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_leaf_size \
+  -sink_clustering_max_diameter 30 \
+  -clk_nets apb_clk
+detailed_placement
 
 # timing with the built tree
 # Port budgets count from the registers' mean clock arrival, which the constraints take from

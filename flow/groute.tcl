@@ -38,6 +38,23 @@ if {$antenna_violations} {
 # timing on the global routes
 estimate_parasitics -global_routing
 slack_summary "global route"
+
+# repair on the global routes
+# Setup at the slow corner, then hold with margin, as after the tree. The router follows
+# every change from the incremental start, and routes the touched nets again at its end.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100
+unset_dont_use [get_lib_cells */HB*]
+if {[catch {repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 10} message]} {
+  utl::warn FLW 705 "hold repair stopped: $message"
+}
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+slack_summary "after repair"
 report_checks -scenes ss -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/groute_paths.rpt
 report_checks -scenes ff -path_delay min -group_path_count 20 -digits 1 > $reports/groute_hold.rpt
