@@ -17,7 +17,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/iseo_dss.toml -j $(THREADS)
 
 # the bench passes, so mutants run too
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_VIEWS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef \

@@ -60,10 +60,10 @@ plusargs, as the sign-off command names them.
        expecting payload. The next round's header is taken as payload, and every
        later record is misparsed.
      - high
-     - After a core reset the first beat is a one-beat abort record with
-       ``rec_tlast``. The interface document says what a tlast outside an
-       end-of-round record means.
-     - bench runs ``test=core_reset`` and ``test=reset_min`` (core reset in mid-record with tready low and
+     - After a core reset the first beat is an abort beat with ``rec_tlast``
+       (since DR-14 a null beat). The interface document says what a tlast
+       outside an end-of-round record means.
+     - bench runs ``test=core_reset,apb_reset`` and ``test=reset_min`` (core reset in mid-record with tready low and
        high, DMA model resynchronizing at tlast, an access on each port in the
        first cycle after the reset)
    * - DR-6

@@ -76,7 +76,7 @@ a request whenever it is presented, keeps its own record of the tags it holds an
 returns them in any order with the line's own address as data. It may also
 return a tag that it does not hold at any time. A line record takes two beats
 (header and payload), so a core reset can leave the DMA inside a record. The
-end-of-round and abort records take one beat each.
+end-of-round record and the abort beat take one beat each.
 
 Time is counted in ticks, each standing for many core cycles. The memory must
 return every read within 2 ticks of its transfer (the return latency bound), and
@@ -112,13 +112,13 @@ listed below.
    * - the end-of-round record follows every line of its round, with the line
        count and the error flag that the round earned
      - order
-   * - after a core reset the first beat is the abort record, and an abort
-       record follows only a reset
+   * - after a core reset the first beat is the abort beat, and an abort
+       beat follows only a reset
      - order
    * - the DMA never takes a header as payload or a payload without a header
      - order
    * - from every state, with no further reset, the running round ends and the
-       abort record reaches the DMA
+       abort beat reaches the DMA
      - deadlock
 
 The model leaves out the APB side and the crossing of the round start (a START is
@@ -272,8 +272,8 @@ failing run vary slightly between runs, since the two threads share the search.
      - the tag clear lasts 2 ticks, no longer than the latency bound (DR-6)
      - block and memory disagree on a tag after the clear
    * - ``broken-abort``
-     - no abort record after a core reset (DR-5)
-     - a record after a core reset ahead of the abort record
+     - no abort beat after a core reset (DR-5)
+     - a record after a core reset ahead of the abort beat
    * - ``broken-tag-table``
      - a tag counts as outstanding from its allocation
      - a return with the tag waiting on the port is taken as data, not counted

@@ -789,10 +789,27 @@ macro area is fixed:
      - 22
      - 14,954.5
 
-The 8-lane synthesis of run R01 gave the core (7,237 + 14,955) / 0.53 = 41,872
-um2. Rounded to whole rows of 0.27 um and sites of 0.054 um at a ratio of 1.5,
-the core is 250.722 x 167.130 um. Four rows of margin (1.08 um) on every side
-make the die 252.882 x 169.290 um. The outline is fixed at RTL freeze.
+The outline was fixed at RTL freeze (commit ``1ffd2c5``) from the frozen
+netlist, whose synthesis gives 55,261 standard cells of 7,275 um2 by their LEF
+footprints (7,201 um2 by Liberty area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard-cell area at synthesis
+     - 7,275 um2
+   * - macro area
+     - 14,955 um2
+   * - core area at 53%
+     - (7,275 + 14,955) / 0.53 = 41,943 um2
+   * - core, 3:2, whole rows of 0.27 um and sites of 0.054 um
+     - 250.722 x 167.130 um (41,903 um2, 53.05%)
+   * - die, four rows of margin (1.08 um) on every side
+     - 252.882 x 169.290 um
+
+The trial netlist of run R01 (7,237 um2) rounded to the same outline.
 
 All pins of both macro types lie on the west long edge, on M4. Macros are
 therefore placed in facing pairs, one mirrored (MY, pins east) and one in R0
