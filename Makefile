@@ -127,8 +127,16 @@ model:
 include flow/back_end.mk
 include flow/checks.mk
 
-signoff: finish check-scan check-vt check-clock check-gds
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/iseo_dss
+# every own check runs, and sign-off after them, whatever the earlier ones gave
+OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck
+
+signoff: finish
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT)

@@ -1,8 +1,8 @@
-.PHONY: check-scan check-vt tests-bad
+.PHONY: check-scan check-vt check-count check-xcheck tests-bad
 
-check-scan: $(FLOW_OUT)/4_scan.odb
+check-scan: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(LOGS)
-	scripts/scan_shift.sh $< $(REPORTS)/scan_chains.txt > $(LOGS)/check_scan.log 2>&1 || \
+	scripts/scan_shift.sh $(FLOW_OUT)/6_final.odb $(REPORTS)/scan_chains.txt > $(LOGS)/check_scan.log 2>&1 || \
 	  { tail -n 40 $(LOGS)/check_scan.log; exit 1; }
 	@cat $(REPORTS)/scan_shift.txt
 
@@ -13,6 +13,22 @@ check-vt: $(FLOW_OUT)/6_final.gds
 	  { tail -n 20 $(LOGS)/check_vt.log; exit 1; }
 	@cat $(REPORTS)/vt_share.txt
 
+# each own check on a bad input
 tests-bad: $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/6_final.gds
 	SCAN_DB=$(FLOW_OUT)/4_scan.odb SCAN_CHAINS=$(REPORTS)/scan_chains.txt tests/scan_shift_bad.sh
 	VT_SHARE_DB=$(FLOW_OUT)/6_final.odb tests/vt_share_bad.sh
+	CLOCK_TREE_DB=$(FLOW_OUT)/6_final.odb tests/clock_tree_report_bad.sh
+	tests/check_gds_layers_bad.sh
+	tests/check_floorplan_bad.sh
+	COUNT_NETLIST=$(FLOW_OUT)/1_synth.v tests/count_cells_bad.sh
+
+# instances of the final database against the plan's 50,000
+check-count: $(FLOW_OUT)/6_final.gds
+	@mkdir -p $(LOGS)
+	COUNT_INPUT=$(FLOW_OUT)/6_final.odb COUNT_REPORT=$(REPORTS)/cells_final.txt COUNT_PLANNED=50000 \
+	  $(OPENROAD) scripts/count_cells.tcl > $(LOGS)/check_count.log 2>&1 || { tail -n 3 $(LOGS)/check_count.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_count.log
+
+# four-state Icarus run of the rtl
+check-xcheck:
+	bash scripts/xcheck.sh

@@ -116,3 +116,14 @@ if {[info exists ::env(COUNT_REPORT)]} {
   close $channel
 }
 puts $text
+
+# against the planned count, when asked
+# The plan's 50,000 instances are an estimate, so a count within 10% of it passes.
+if {[info exists ::env(COUNT_PLANNED)]} {
+  set limit [expr {int($::env(COUNT_PLANNED) * 1.1)}]
+  if {$standard_count > $limit} {
+    puts "count_cells: fail, $standard_count instances as placed against $::env(COUNT_PLANNED) planned (at most $limit)"
+    exit 1
+  }
+  puts "count_cells: pass, $standard_count instances as placed against $::env(COUNT_PLANNED) planned (at most $limit)"
+}

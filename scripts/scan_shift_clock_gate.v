@@ -15,3 +15,12 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// the clock tree stage sizes every gate to ICGx3
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+
+endmodule
