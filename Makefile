@@ -14,7 +14,7 @@ REPORTS := $(FLOW_OUT)/reports
 SIGNOFF_OUT := $(BUILD)/signoff
 KIT := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
-SIGNOFF := signoff run signoff/iseo_dss.toml -j $(THREADS)
+SIGNOFF := signoff run signoff/iseo_dss.toml -j $(THREADS) -D flow=$(FLOW_OUT)
 
 # the bench passes, so mutants run too
 CI_CHECKS := lock,design,bench,mutants,coverage

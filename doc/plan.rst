@@ -822,17 +822,17 @@ a halo of 1.08 um, and tap cells stand every 25 um in each row.
 
    * - Region (x, y in um from the die's south-west corner)
      - Contents
-   * - tag store, x 1.1 to 116.0, y 76.2 to 160.2
+   * - tag store, x 1.1 to 116.0, y 75.6 to 160.2
      - four lane columns of 28.72 um, column n from x = 1.08 + 28.72n, each
        with two facing pairs stacked and one channel over the column's full
        height for the lane's update path and its banks' scan logic
    * - north strip, y 160.2 to 168.2
      - lane port registers above their columns, request port registers at
        x 116.0 to 123.1 and return registers above the staging
-   * - staging, x 123.1 to 201.6, y 66.6 to 160.2
+   * - staging, x 123.1 to 201.6, y 66.0 to 160.2
      - S0 (MY) and S2 (R0) in the upper pair for bits 255:0, S1 (MY) and S3 (R0)
        in the lower pair for bits 511:256, one channel at x 156.3 to 168.3
-   * - output buffer, x 206.6 to 239.8, y 1.1 to 94.7
+   * - output buffer, x 206.6 to 239.8, y 1.1 to 95.3
      - O0 over O1, both MY with pins east, and the output stage and stream
        port in the strip from x 239.8 to the core's east edge
    * - centre and south
@@ -853,19 +853,22 @@ a halo of 1.08 um, and tap cells stand every 25 um in each row.
      - (1.08 + 28.72n, 118.22), (21.44 + 28.72n, 118.22)
    * - tag bank 4n+2, 4n+3 (column n, lower pair)
      - MY, R0
-     - (1.08 + 28.72n, 76.22), (21.44 + 28.72n, 76.22)
+     - (1.08 + 28.72n, 75.65), (21.44 + 28.72n, 75.65)
    * - S0, S2
      - MY, R0
      - (123.08, 113.42), (168.33, 113.42)
    * - S1, S3
      - MY, R0
-     - (123.08, 66.62), (168.33, 66.62)
+     - (123.08, 66.05), (168.33, 66.05)
    * - O0, O1
      - MY, MY
-     - (206.55, 47.90), (206.55, 1.10)
+     - (206.55, 48.48), (206.55, 1.10)
 
-A lane column is two banks and one channel wide, and two stacked pairs take 84
-um of height. Only 256 bits pass over each staging pair: the high half of the
+A lane column is two banks and one channel wide. Stacked macros stand 0.576 um
+(12 M4 tracks) apart, so two stacked pairs take 84.6 um of height. Abutting
+macros left the lowest pin of the upper macro (``rd_out[0]``, 0.048 um above
+its edge) without an access that keeps M4 spacing to the obstruction of the
+macro below, which left 12 markers after detailed routing in run R06. Only 256 bits pass over each staging pair: the high half of the
 return runs down over the upper pair, and the read data of the low half runs
 down over the lower pair. The framer's 256-bit write bus crosses the output
 buffer on M6, about 23% of the M6 tracks there. The 512-bit return, the packing
@@ -1120,11 +1123,11 @@ Modes and scan
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 ``iseo_clock_gate``, with SE on ``scan_en`` so that every gate is open during
-shift. After synthesis every flip-flop is swapped to its scan twin (SDFH) of the
+shift. The clock-tree stage sizes them to ``ICGx3_ASAP7_75t_SL`` and clones
+them, as described under Clocks and clock tree. After synthesis every flip-flop is swapped to its scan twin (SDFH) of the
 same drive and threshold voltage, 10,506 flops in run R02. After placement the
 flops are stitched into 16 chains of equal length in the core domain and one in
 the APB domain. Each chain runs east in its lower half and back west in its
 upper half, so that it starts and ends near its ports on the west edge. A
-synchronizer's two stages stay together, so no chain ends on a first stage. No
-run has stitched the chains yet. SDFH has only an inverted output, so the chains
+synchronizer's two stages stay together, so no chain ends on a first stage. SDFH has only an inverted output, so the chains
 invert at every stage, which the scan shift simulation accounts for.

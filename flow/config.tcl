@@ -34,6 +34,7 @@ set synthesis_load 3.9
 set core_utilization 0.53
 set core_aspect_ratio 1.5
 set macro_channel_um 12.0
+set macro_stack_gap_um 0.576
 set io_horizontal_layer M4
 set io_vertical_layer M5
 set tap_distance_um 25

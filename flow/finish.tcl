@@ -7,8 +7,9 @@ set db [ord::get_db]
 set reports $flow_out/reports
 
 # fill every row
+# Fill comes after routing, so it holds no decap: a decap cell's own M1 can meet a routed wire.
 set fill_cells {}
-foreach name {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+foreach name {FILLER FILLERxp5} {
   lappend fill_cells ${name}_ASAP7_75t_L
 }
 filler_placement $fill_cells

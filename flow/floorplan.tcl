@@ -82,6 +82,9 @@ repair_tie_fanout -separation 0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1
 # tag store
 # each lane column holds two facing pairs stacked, the west bank mirrored so that both pin
 # edges face the column's channel
+# Stacked macros stand 12 M4 tracks apart, which keeps their pins on the tracks. Abutting,
+# the upper macro's lowest pin (rd_out[0], 0.048 um above its edge) could not be reached
+# without an M4 spacing fault to the obstruction of the macro below.
 set north_strip 8.0
 set bank_master [[dict get $banks 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
@@ -93,7 +96,7 @@ dict for {index inst} $banks {
   set row [expr {($index % 4) / 2}]
   set side [expr {$index % 2}]
   set x [expr {$core_left + $lane * $column_width + $side * ($bank_width + $macro_channel_um)}]
-  set y [expr {$tag_top - ($row + 1) * $bank_height}]
+  set y [expr {$tag_top - ($row + 1) * $bank_height - $row * $macro_stack_gap_um}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$side ? "R0" : "MY"}]
 }
 set tag_right [expr {$core_left + 4 * $column_width}]
@@ -108,7 +111,7 @@ dict for {index inst} $staging {
   set row [expr {$index % 2}]
   set side [expr {$index / 2}]
   set x [expr {$staging_left + $side * ($staging_width + $macro_channel_um)}]
-  set y [expr {$tag_top - ($row + 1) * $staging_height}]
+  set y [expr {$tag_top - ($row + 1) * $staging_height - $row * $macro_stack_gap_um}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$side ? "R0" : "MY"}]
 }
 set staging_right [expr {$staging_left + 2 * $staging_width + $macro_channel_um}]
@@ -117,10 +120,10 @@ set staging_right [expr {$staging_left + 2 * $staging_width + $macro_channel_um}
 # both macros face east, toward the stream's port strip
 set output_left [expr {$core_right - $macro_channel_um - $staging_width}]
 dict for {index inst} $output {
-  set y [expr {$core_bottom + (1 - $index) * $staging_height}]
+  set y [expr {$core_bottom + (1 - $index) * ($staging_height + $macro_stack_gap_um)}]
   place_macro -macro_name [$inst getName] -location [list $output_left $y] -orientation MY
 }
-if {$output_left < $staging_right && $core_bottom + 2 * $staging_height > $tag_top - 2 * $staging_height} {
+if {$output_left < $staging_right && $core_bottom + 2 * $staging_height + $macro_stack_gap_um > $tag_top - 2 * $staging_height - $macro_stack_gap_um} {
   utl::error FLW 105 "output buffer and staging overlap on a core of $core_width x $core_height um"
 }
 foreach inst [$block getInsts] {
@@ -155,7 +158,7 @@ set_io_pin_constraint -pin_names [port_names {rdreq_valid rdreq_ready rdreq_tag*
 set_io_pin_constraint -pin_names [port_names {rdret_valid rdret_tag* rdret_data*}] \
   -region top:$staging_left-$staging_right -group -order
 set_io_pin_constraint -pin_names [port_names {rec_tvalid rec_tready rec_tlast rec_tkeep* rec_tdata*}] \
-  -region right:$core_bottom-[expr {$core_bottom + 2 * $staging_height}] -group -order
+  -region right:$core_bottom-[expr {$core_bottom + 2 * $staging_height + $macro_stack_gap_um}] -group -order
 set_io_pin_constraint -pin_names [port_names {apb_p*}] -region bottom:$core_left-[expr {$core_left + 60.0}]
 set_io_pin_constraint -pin_names [port_names {core_clk apb_clk core_rst_n apb_rst_n scan_*}] \
   -region left:$core_bottom-[expr {$core_bottom + 40.0}] -group -order

@@ -224,7 +224,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     check_pair tag_store $west $east
     lassign [macro_geometry $west] left bottom right top
     expect_near tag_store [$west getName] "west edge" $left $column_left
-    expect_near tag_store [$west getName] top $top [expr {$tag_top - $row * $bank_height}]
+    expect_near tag_store [$west getName] top $top [expr {$tag_top - $row * ($bank_height + $macro_stack_gap_um)}]
     lassign [macro_geometry $east] left bottom right top
     expect_near tag_store [$east getName] "east edge" $right [expr {$column_left + $column_width}]
   }
@@ -238,7 +238,7 @@ foreach {west east row} {0 2 0 1 3 1} {
   check_pair staging $west $east
   lassign [macro_geometry $west] left bottom right top
   expect_near staging [$west getName] "west edge" $left $staging_left
-  expect_near staging [$west getName] top $top [expr {$tag_top - $row * $wide_height}]
+  expect_near staging [$west getName] top $top [expr {$tag_top - $row * ($wide_height + $macro_stack_gap_um)}]
 }
 set staging_right [expr {$staging_left + 2 * $wide_width + $macro_channel_um}]
 
@@ -251,7 +251,7 @@ foreach index {0 1} {
     violation output_buffer "[$inst getName] is [$inst getOrient] with pins $pins, planned MY with pins east"
   }
   expect_near output_buffer [$inst getName] "west edge" $left $output_left
-  expect_near output_buffer [$inst getName] bottom $bottom [expr {$core_bottom + (1 - $index) * $wide_height}]
+  expect_near output_buffer [$inst getName] bottom $bottom [expr {$core_bottom + (1 - $index) * ($wide_height + $macro_stack_gap_um)}]
   lappend channels [list $right $bottom $core_right $top] [list $inst]
 }
 
@@ -416,7 +416,7 @@ foreach bterm [$block getBTerms] {
       violation pins "$name on the $where, planned on the north edge above staging"
     }
   } elseif {[string match rec_* $name]} {
-    if {$edge ne "right" || $y < $core_bottom || $y > $core_bottom + 2 * $wide_height} {
+    if {$edge ne "right" || $y < $core_bottom || $y > $core_bottom + 2 * $wide_height + $macro_stack_gap_um} {
       violation pins "$name on the $where, planned on the east edge beside the output buffer"
     }
   } elseif {[regexp {^(apb_|core_clk|core_rst_n|scan_)} $name]} {
