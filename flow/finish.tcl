@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-load_checkpoint 5_3_route
+load_checkpoint 5_4_eco
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,9 +8,12 @@ set reports $flow_out/reports
 
 # fill every row
 # Fill comes after routing, so it holds no decap: a decap cell's own M1 can meet a routed wire.
+# Each row takes the filler of the threshold voltage beside it.
 set fill_cells {}
-foreach name {FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_L
+foreach vt {R L SL} {
+  foreach name {FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose

@@ -61,8 +61,15 @@ foreach net [$block getNets] {
 }
 source $platform/rc.tcl
 if {$routed} {
+  # cut resistances as sign-off sets them; the timer reads the extraction back as a SPEF
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
+  set spef [file rootname $report_path].spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from the routed wires"
 } else {
   set_wire_rc -clock -layer $clock_wire_layer

@@ -464,10 +464,13 @@ module iseo_reset_runs;
     stream_parser = new();
   end
 
+  // Beats are taken only while core_rst_n is high. Before the first reset reaches the port
+  // registers their state is unknown, and a netlist started from random values can show a
+  // valid beat there.
   always @(posedge iseo_dss_tb.core_clk) begin
     string   problem;
     record_t record;
-    if (parse_stream && iseo_dss_tb.rec_tvalid && iseo_dss_tb.rec_tready) begin
+    if (parse_stream && iseo_dss_tb.core_rst_n && iseo_dss_tb.rec_tvalid && iseo_dss_tb.rec_tready) begin
       problem = stream_parser.beat(iseo_dss_tb.rec_tdata, iseo_dss_tb.rec_tkeep, iseo_dss_tb.rec_tlast);
       if (problem != "") begin
         iseo_dss_tb.steps.fail($sformatf("dma that sees no reset: %0s", problem));
