@@ -127,7 +127,9 @@ model:
 include flow/back_end.mk
 include flow/checks.mk
 
-# every own check runs, and sign-off after them, whatever the earlier ones gave
+# every own check runs, and sign-off after them, whatever the earlier ones gave;
+# RECORD=--record renews runs/signoff.csv, which is then committed
+RECORD ?=
 OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck
 
 signoff: finish
@@ -135,7 +137,7 @@ signoff: finish
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
+	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:

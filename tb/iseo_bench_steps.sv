@@ -143,6 +143,19 @@ module iseo_bench_steps (
     end
   endtask
 
+  // a full tag table before a reset, so that returns of all 32 reads meet the clear
+  task automatic wait_all_outstanding();
+    int waited;
+    waited = 0;
+    while (iseo_dss_tb.board.outstanding_count < 32 && waited < 4000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (iseo_dss_tb.board.outstanding_count < 32) begin
+      fail($sformatf("only %0d reads outstanding before the reset", iseo_dss_tb.board.outstanding_count));
+    end
+  endtask
+
   task automatic wait_beats(input longint count, input int limit_cycles);
     int waited;
     waited = 0;

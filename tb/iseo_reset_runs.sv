@@ -89,7 +89,6 @@ module iseo_reset_runs;
   task automatic core_reset_run();
     bit          accepted;
     int          target;
-    int          waited;
     logic [31:0] value;
 
     iseo_dss_tb.steps.environment(HIGH, HIGH, 10, 20, DATA_RAW);
@@ -119,14 +118,7 @@ module iseo_reset_runs;
     // thirty-two reads outstanding across a minimum core reset, their returns spread over the clear
     iseo_dss_tb.steps.environment(HIGH, HIGH, 150, 168, DATA_MIXED);
     iseo_dss_tb.steps.start(64'hff, 64'hff, accepted);
-    waited = 0;
-    while (iseo_dss_tb.board.outstanding_count < 32 && waited < 4000) begin
-      @(negedge iseo_dss_tb.core_clk);
-      waited++;
-    end
-    if (iseo_dss_tb.board.outstanding_count < 32) begin
-      iseo_dss_tb.steps.fail($sformatf("only %0d reads outstanding before the reset", iseo_dss_tb.board.outstanding_count));
-    end
+    iseo_dss_tb.steps.wait_all_outstanding();
     iseo_dss_tb.core_reset(40.0);
     iseo_dss_tb.steps.first_cycle_accesses(1);
     iseo_dss_tb.steps.wait_clear();

@@ -980,14 +980,7 @@ module iseo_traffic_runs;
     // thirty-two reads outstanding at the bound across a minimum core reset
     iseo_dss_tb.steps.environment(HIGH, HIGH, 200, 200, DATA_MIXED);
     iseo_dss_tb.steps.start(64'hf00, 64'hf00, accepted);
-    waited = 0;
-    while (iseo_dss_tb.board.outstanding_count < 32 && waited < 4000) begin
-      @(negedge iseo_dss_tb.core_clk);
-      waited++;
-    end
-    if (iseo_dss_tb.board.outstanding_count < 32) begin
-      iseo_dss_tb.steps.fail($sformatf("only %0d reads outstanding before the reset", iseo_dss_tb.board.outstanding_count));
-    end
+    iseo_dss_tb.steps.wait_all_outstanding();
     iseo_dss_tb.core_reset(40.0);
     iseo_dss_tb.steps.wait_clear();
     if (iseo_dss_tb.memory.pending_tag.size() != 0) begin
