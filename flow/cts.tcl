@@ -207,6 +207,107 @@ estimate_parasitics -placement
 slack_summary "after the tree"
 report_clock_skew -setup > $reports/cts_skew.rpt
 
+# clock pin slew
+# Sign-off allows 60 ps at the clock pins at the typical corner. On the first routed database
+# the worst pin read 80.8 ps there, 113 ps at SS with the extracted wires and 110 ps with the
+# estimate here, so gates and leaf buffers with a clock pin over 80 ps at SS take the next
+# size up.
+set clock_slew_limit 80
+set larger_size {ICGx3_ASAP7_75t_SL ICGx5_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set resized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $larger_size $master_name]} {
+    continue
+  }
+  set output GCLK
+  if {![string match ICG* $master_name]} {
+    if {![string match clk_* [$inst getName]]} {
+      continue
+    }
+    set output Y
+  }
+  set slew 0.0
+  set net [get_nets -of_objects [get_pins [$inst getName]/$output]]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew > $clock_slew_limit} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger_size $master_name]]
+    incr resized
+  }
+}
+utl::info FLW 609 "$resized clock drivers sized up for a clock pin over $clock_slew_limit ps"
+
+# port buffers
+# An input that switches must meet a buffer or a register first. The flow leaves a few inputs
+# on their logic (the two ready inputs, rdret_valid and the resets), so each gets a buffer
+# beside its pin.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  set logic 0
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      incr logic
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [$port getName]
+  set tag [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$tag]
+  set buffered [odb::dbNet_create $block ${tag}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 610 "$name: buffer for [llength $loads] loads"
+}
+
+# slew
+# repair_design leaves the inverted APB reset of the start hold register (one INVx1 for 128
+# loads, 1 ns of slew) as it is, so drivers of pins over their slew limit are sized up.
+repair_design
+set slew_report $reports/cts_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set channel [open $slew_report r]
+set drivers {}
+foreach line [split [read $channel] \n] {
+  if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach driver_pin [get_pins -of_objects $net -filter "direction==output"] {
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    dict set drivers [$driver getName] $driver
+  }
+}
+close $channel
+dict for {name driver} $drivers {
+  set master_name [[$driver getMaster] getName]
+  if {![regexp {^(INV|BUF)x[0-9p]+(f?_ASAP7_75t_[A-Z]+)$} $master_name -> kind suffix]} {
+    utl::warn FLW 611 "$name ($master_name) drives a net over its slew limit and has no larger size here"
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster ${kind}x8[string map {f {}} $suffix]]
+  utl::info FLW 612 "$name sized from $master_name to [[$driver getMaster] getName]"
+}
+
+estimate_parasitics -placement
+slack_summary "after sizing and port buffers"
+
 # setup at the slow corner, then hold with margin, mostly at the fast corner
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100
 # Hold repair may use the HB delay cells, which the placement's dont-use list bars with the

@@ -42,9 +42,12 @@ slack_summary "global route"
 # repair on the global routes
 # Setup at the slow corner, then hold with margin, as after the tree. The router follows
 # every change from the incremental start, and routes the touched nets again at its end.
+# The first full pass left 2.4 ps of setup to sign-off after -1.1 ps here, so setup is
+# repaired to a margin of 10 ps.
+set groute_setup_margin 10
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 if {[catch {repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 10} message]} {
   utl::warn FLW 705 "hold repair stopped: $message"
