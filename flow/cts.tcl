@@ -239,46 +239,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 609 "$resized clock drivers sized up for a clock pin over $clock_slew_limit ps"
 
-# port buffers
-# An input that switches must meet a buffer or a register first. The flow leaves a few inputs
-# on their logic (the two ready inputs, rdret_valid and the resets), so each gets a buffer
-# beside its pin.
-set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set loads [$net getITerms]
-  set logic 0
-  foreach iterm $loads {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
-      incr logic
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  set name [$port getName]
-  set tag [string map {[ _ ] {}} $name]
-  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$tag]
-  set buffered [odb::dbNet_create $block ${tag}_buffered]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  set box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 610 "$name: buffer for [llength $loads] loads"
-}
-
 # slew
 # repair_design leaves the inverted APB reset of the start hold register (one INVx1 for 128
 # loads, 1 ns of slew) as it is, so drivers of pins over their slew limit are sized up.
+estimate_parasitics -placement
 repair_design
 set slew_report $reports/cts_slew.rpt
 report_check_types -max_slew -violators > $slew_report
@@ -319,6 +283,44 @@ if {[catch {repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_perc
   utl::warn FLW 605 "hold repair stopped: $message"
 }
 set_dont_use $dont_use_cells
+
+# port buffers
+# An input that switches must meet a buffer or a register first. After hold repair most
+# inputs meet a delay cell, and the few left on their logic (the two ready inputs,
+# rdret_valid and the resets) each get a buffer beside the pin. Global route repairs them.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  set logic 0
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      incr logic
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [$port getName]
+  set tag [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$tag]
+  set buffered [odb::dbNet_create $block ${tag}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 610 "$name: buffer for [llength $loads] loads"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
