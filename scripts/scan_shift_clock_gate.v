@@ -16,8 +16,16 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
 endmodule
 
-// the clock tree stage sizes every gate to ICGx3
+// the clock tree stage sizes gates to ICGx3, and to ICGx5 where a clock pin is slow
 module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
 
