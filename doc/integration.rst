@@ -11,8 +11,9 @@ ports is specified in the Iseo-DSS interface.
 Hand-off views
 --------------
 
-Only placement has been reached so far. The routed views do not exist yet, and
-the Makefile has no target for the LEF abstract, the Liberty views or the SPEF.
+The flow reaches a routed, filled database and its GDS (run R08), which the
+sign-off has checked whole but not passed. The Makefile has no target yet for
+the LEF abstract, the Liberty views or the SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +34,13 @@ the Makefile has no target for the LEF abstract, the Liberty views or the SPEF.
      - produced, before the scan flop swap and chain stitching
    * - placed database
      - ``make place``, ``build/flow/4_place.odb``
-     - produced (run R02)
-   * - routed netlist
-     -
-     - not produced yet
+     - produced (run R08)
+   * - routed database, DEF and netlist with scan and clock tree
+     - ``make finish``, ``build/flow/6_final.odb``, ``6_final.def``, ``6_final.v``
+     - produced (run R08), not signed off
    * - GDS
-     -
-     - not produced yet
+     - ``make finish``, ``build/flow/6_final.gds``
+     - produced (run R08), not signed off
    * - LEF abstract
      -
      - not produced yet
@@ -55,6 +56,11 @@ budget against the mean clock arrival at the block's registers. A top-level
 session that reads them needs that file. The kit has no layout of the
 ``fakeram7`` macros, so they will stand in the GDS as empty cells of their LEF
 size.
+
+The sign-off of run R08 left three checks failing and the line-rate goal open,
+each listed with its figure in ``signoff/pending``: the static IR drop (3.3% on
+VDD and 4.7% on VSS), the clock-pin slew at the typical corner on 29 pins (69.6
+ps, against 60) and the slew of nine data pins (at most 324 ps, against 320).
 
 Stack
 -----
@@ -78,7 +84,7 @@ Outline and pins
 The die is 252.882 x 169.290 um, wide side north, with the core inset by 1.08 um
 on every side. Pins on the north and south edges are on M5, those on the east
 and west edges on M4. The regions below are fixed by the floorplan. The
-positions within them are those of run R02 and may move until the abstract is
+positions within them are those of run R08 and may move until the abstract is
 written. Coordinates are in um from the die's south-west corner.
 
 .. list-table::
@@ -132,7 +138,9 @@ Both clocks enter on the west edge near the south-west corner, where the
 controller's clock spine ends. Inside the block the core clock must reach every
 register and macro clock pin within 350 ps with at most 80 ps of skew at the
 slow corner. The clock uncertainty is 27 ps for setup and 8 ps for hold on both
-clocks. The tree of run R03 missed both caps (see Iseo-DSS runs).
+clocks. The tree of run R08 meets both caps, with 302.4 ps of insertion delay and
+56.3 ps of skew for the core clock at SS on the extracted wires (see Iseo-DSS
+runs).
 
 Port delays count from the mean clock arrival at the block's registers, with
 propagated clocks, and not from the clock pins. The block clocks its port
@@ -142,11 +150,27 @@ registers that face the block's ports at the same arrival, within the 80 ps skew
 budget: the update sources, the state memory's request and return registers,
 the DMA's stream registers and the APB master. The figure to balance to is the
 block's insertion delay, the mean arrival of each clock at its registers at each
-corner. It is taken from the runs record of the latest clock-tree run (see
-Iseo-DSS runs), and the Liberty views will carry it. No figure is given here,
-since the tree of run R03 is being rebuilt. With the registers on both sides
-clocked at the same arrival, the inputs need no hold delay to make up for the
-block's insertion delay.
+corner, which the sign-off of run R08 measured as follows (in ps, from the clock
+pin). The Liberty views will carry it once they are built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 251.2
+     - 200.8
+     - 174.7
+   * - ``apb_clk``
+     - 132.5
+     - 98.9
+     - 80.7
+
+With the registers on both sides clocked at the same arrival, the inputs need no
+hold delay to make up for the block's insertion delay.
 
 Port budgets
 ------------
@@ -254,18 +278,17 @@ height, so any feed point position along a line meets a pin.
      - 22.5, 52.5, 82.5, 112.5, 142.5, 172.5, 202.5, 232.5
      - 8
 
-The placed database of run R02 does not meet this yet. Its VSS straps lie on the
-lines at 7.5 + 30i and its VDD straps on those at 22.5 + 30i, and each line
-carries two straps offset from the line instead of three centred on it. The
-power grid stage must be corrected before the abstract is written, and the
-abstract is accepted only with its power pins on these lines.
+The power grid of run R08 puts three straps centred on each of these lines, VDD
+on 9 lines and VSS on 8, as the floorplan check confirms. The abstract is
+accepted only with its power pins on these lines.
 
-The block's estimated power is about 150 mW at full activity, 96 mW of it in the
-22 macros. Its static drop budget is 3% of the supply on VDD and 3% on VSS,
+The block's power at full macro activity is 191 mW by the sign-off's analysis of
+run R08, 165 mW of it in the 22 macros (about 150 mW and 96 mW were estimated). Its static drop budget is 3% of the supply on VDD and 3% on VSS,
 measured from the feed points held at the supply. The drop of the top's own grid
 up to the feed points adds to it. The chip's static drop target is also 3%, so
-the share left to the top has not been agreed. The block's drop has not been
-analysed yet.
+the share left to the top has not been agreed. The block's own drop, with the
+feed points of the sign-off configuration held at the supply, is 3.3% on VDD and
+4.7% on VSS (run R08), over the budget at the tag banks on the west edge.
 
 Scan
 ----
@@ -292,8 +315,9 @@ input of every flip-flop and opens every clock gate, and both clocks then run at
 100 MHz. The 16 core chains are of nearly equal length, since a synchronizer's
 two stages stay together. Every scan flop has an inverting output, so each chain
 inverts at every stage, and the test patterns must account for it. The chains
-are stitched after placement, which no run has done yet, so their lengths and
-order come with the routed netlist. In the RTL and the synthesized netlist the
+are stitched after placement, so their order comes with the routed netlist. In
+run R08 the first core chain holds 637 flops, the other 15 hold 636, and the APB
+chain 393. In the RTL and the synthesized netlist the
 chain outputs are tied low.
 
 Record stream and the DMA

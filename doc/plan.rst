@@ -952,8 +952,13 @@ The estimated power is about 150 mW, 96 mW of it in the macros at full activity
 (3 mW for each tag bank and 8 mW for each 64x256 macro), or about 3.6 W/mm2. The
 static drop budget is 3% of the supply on VDD and on VSS each (21 mV at the
 typical 0.7 V). The drop of this level adds to the drop above it, so the budget
-applies to this level alone with the feed points held at the supply. The drop
-has not been analysed yet.
+applies to this level alone with the feed points held at the supply.
+
+The sign-off's static analysis of run R06, at the feed points listed above and
+191 mW (165 mW of it the macros at full activity, more than the 96 mW
+estimated), gave 3.40% on VDD and 4.68% on VSS, both worst on the tag banks at
+the west edge (bank 9 and bank 0). The grid misses the 3% budget there, and the
+mesh over the tag store must be made denser.
 
 Clocks and clock tree
 ---------------------

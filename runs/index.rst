@@ -4,7 +4,8 @@ Iseo-DSS runs
 One row for each run that decided something. Slack figures are at the slow
 corner (setup) and the fast corner (hold), in ps. Area is standard-cell area in
 um2. A blank cell was not measured at that stage. "This commit" is the commit
-that added the run's record.
+that added the run's record. From R06 on, WNS, TNS and hold are the sign-off's
+figures on the extracted layout and DRC counts the router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,43 @@ that added the run's record.
      -
      - 54,475
      - 8,136.5
+   * - `R05 <r05_clock_tree.rst>`_
+     - ``90a7efc``, on a rebuild of ``c915712``
+     - clock tree trials
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `R06 <r06_first_full_pass.rst>`_
+     - ``1ffd2c5`` RTL, ``90a7efc`` flow
+     - GDS, sign-off FAIL
+     - -2.4
+     - -4.5
+     - +5.0
+     - 0
+     - 11
+     - 61,996
+     - 9,016.8
+   * - `R07 <r07_macro_gap_and_eco.rst>`_
+     - ``bbfd660``
+     - GDS without the ECO, sign-off FAIL
+     - +4.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 62,083
+     - 9,027.2
+   * - `R08 <r08_full_pass.rst>`_
+     - ``1ffd2c5`` RTL, ``e87dfab`` flow
+     - GDS, sign-off FAIL
+     - +7.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 62,155
+     - 9,036.5

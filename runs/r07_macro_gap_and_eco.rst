@@ -54,5 +54,9 @@ database remains to be made to work. One way not yet tried is to hold the
 untouched nets' wires as special wires in a session read from DEF and to route
 only the touched nets.
 
-Sign-off of the routed database of this run without the ECO was started beside
-run R08; its result is in the runs table.
+The routed database of this run was then finished without the ECO (fill and
+GDS) and signed off whole beside run R08, at 4 threads. It gave SIGNOFF FAIL
+with 24 checks passing: setup +4.1 ps at SS and hold +8.1 ps at FF passed, the
+routing check found no marker, and the misses were the IR drop (3.3% and 4.7%),
+the clock-pin slew at TT (85.3 ps, against 60), the slew and the unbuffered
+inputs that R06 showed, and the record, which no run had written yet.
