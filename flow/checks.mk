@@ -21,6 +21,7 @@ tests-bad: $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/6_final.gds
 	tests/check_gds_layers_bad.sh
 	tests/check_floorplan_bad.sh
 	COUNT_NETLIST=$(FLOW_OUT)/1_synth.v tests/count_cells_bad.sh
+	tests/xcheck_bad.sh
 
 # instances of the final database against the plan's 50,000
 check-count: $(FLOW_OUT)/6_final.gds

@@ -104,9 +104,9 @@ The test command, which CI runs on every landing:
     bash .ci/run
 
 It runs `signoff run signoff/iseo_dss.toml --only lock,design,bench,mutants,coverage`
-beside the flow through placement, then the four-state Icarus run, the early
-sign-off on the placed database, the floorplan check and that check's run on a
-damaged database. Its last line is `N passed, N failed`.
+beside the flow through placement, then the four-state Icarus run and its run
+on a damaged RTL copy, the early sign-off on the placed database, the floorplan
+check and that check's run on a damaged database. Its last line is `N passed, N failed`.
 
 Single steps:
 
