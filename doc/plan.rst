@@ -934,11 +934,11 @@ feed points as the supply's sources for the drop analysis.
    * - M6
      - horizontal
      - a VDD and VSS pair of 0.416 um straps every 5 um
-     - 16.6% by width, 21.9% of the tracks in run R04
+     - 16.6% by width, 21.9% of the tracks in runs R04 and R08
    * - M7
      - vertical
      - three 0.544 um straps 0.64 um apart, centred on each feed line
-     - 10.9% by width, 14.4% of the tracks in run R04
+     - 10.9% by width, 14.4% of the tracks in runs R04 and R08
 
 Strap widths are taken from the width table of the technology LEF (0.032, 0.16,
 0.288, 0.416 and 0.544 um on M6 and M7). The DRC deck caps both layers at 0.64
@@ -954,10 +954,10 @@ static drop budget is 3% of the supply on VDD and on VSS each (21 mV at the
 typical 0.7 V). The drop of this level adds to the drop above it, so the budget
 applies to this level alone with the feed points held at the supply.
 
-The sign-off's static analysis of run R06, at the feed points listed above and
+The sign-off's static analysis of run R08, at the feed points listed above and
 191 mW (165 mW of it the macros at full activity, more than the 96 mW
-estimated), gave 3.40% on VDD and 4.68% on VSS, both worst on the tag banks at
-the west edge (bank 9 and bank 0). The grid misses the 3% budget there, and the
+estimated), gave 3.32% on VDD and 4.69% on VSS, both worst on the tag banks at
+the west edge (bank 11 and bank 0). Run R06 gave 3.40% and 4.68%. The grid misses the 3% budget there, and the
 mesh over the tag store must be made denser.
 
 Clocks and clock tree

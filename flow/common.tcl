@@ -78,3 +78,25 @@ proc write_checkpoint {name} {
   write_db $::flow_out/$name.partial.odb
   file rename -force $::flow_out/$name.partial.odb $::flow_out/$name.odb
 }
+
+# worst setup, its total and worst hold, as a stage's log line; the scene commands answer in seconds
+proc slack_summary {message_id label} {
+  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
+  set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}]
+  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
+  set hold_slow [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] min]}]
+  utl::info FLW $message_id [format "%s: setup wns %.1f ps, tns %.1f ps at ss, hold wns %.1f ps at ff, %.1f ps at ss" \
+    $label $setup $setup_total $hold $hold_slow]
+}
+
+# Hold repair may use the HB delay cells, which the placement's dont-use list bars with the
+# other fractional sizes. With buffers alone it stopped at 12,762 cells (RSZ-0060) and -48 ps.
+# A repair that runs out of cells leaves its misses in the stage's reports instead of stopping
+# the stage.
+proc repair_hold {buffer_percent message_id} {
+  unset_dont_use [get_lib_cells */HB*]
+  if {[catch {repair_timing -hold -hold_margin $::hold_slack_margin -max_buffer_percent $buffer_percent} message]} {
+    utl::warn FLW $message_id "hold repair stopped: $message"
+  }
+  set_dont_use $::dont_use_cells
+}

@@ -10,16 +10,6 @@ proc center {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# the scene commands answer in seconds
-proc slack_summary {label} {
-  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
-  set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}]
-  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
-  set hold_slow [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] min]}]
-  utl::info FLW 601 [format "%s: setup wns %.1f ps, tns %.1f ps at ss, hold wns %.1f ps at ff, %.1f ps at ss" \
-    $label $setup $setup_total $hold $hold_slow]
-}
-
 # groups of at most limit points {x y object}, by halving the longer side
 proc split_points {points limit} {
   set count [llength $points]
@@ -204,7 +194,7 @@ detailed_placement
 set ::clock_tree_built 1
 prepare_design
 estimate_parasitics -placement
-slack_summary "after the tree"
+slack_summary 601 "after the tree"
 report_clock_skew -setup > $reports/cts_skew.rpt
 
 # clock pin slew
@@ -270,19 +260,11 @@ dict for {name driver} $drivers {
 }
 
 estimate_parasitics -placement
-slack_summary "after sizing and port buffers"
+slack_summary 601 "after sizing and port buffers"
 
 # setup at the slow corner, then hold with margin, mostly at the fast corner
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100
-# Hold repair may use the HB delay cells, which the placement's dont-use list bars with the
-# other fractional sizes. With buffers alone it stopped at 12,762 cells (RSZ-0060) and -48 ps.
-# A repair that runs out of cells leaves its misses in the reports below instead of stopping
-# the stage.
-unset_dont_use [get_lib_cells */HB*]
-if {[catch {repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 30} message]} {
-  utl::warn FLW 605 "hold repair stopped: $message"
-}
-set_dont_use $dont_use_cells
+repair_hold 30 605
 
 # port buffers
 # An input that switches must meet a buffer or a register first. After hold repair most
@@ -324,7 +306,7 @@ foreach port [$block getBTerms] {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-slack_summary "after repair"
+slack_summary 601 "after repair"
 
 # reports
 report_checks -scenes ss -path_delay max -group_path_count 20 -format full_clock_expanded \

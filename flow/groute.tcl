@@ -5,15 +5,6 @@ load_checkpoint 5_1_cts
 set block [ord::get_db_block]
 set reports $flow_out/reports
 
-# the scene commands answer in seconds
-proc slack_summary {label} {
-  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
-  set setup_total [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}]
-  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
-  utl::info FLW 701 [format "%s: setup wns %.1f ps, tns %.1f ps at ss, hold wns %.1f ps at ff" \
-    $label $setup $setup_total $hold]
-}
-
 # global route
 # signals stay on M2 to M7 and the clock on M4 to M7 (prepare_design); without
 # -allow_congestion any overflow left after the congestion iterations stops the stage
@@ -37,7 +28,7 @@ if {$antenna_violations} {
 
 # timing on the global routes
 estimate_parasitics -global_routing
-slack_summary "global route"
+slack_summary 701 "global route"
 
 # repair on the global routes
 # Setup at the slow corner, then hold with margin, as after the tree. The router follows
@@ -48,16 +39,12 @@ set groute_setup_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells */HB*]
-if {[catch {repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 10} message]} {
-  utl::warn FLW 705 "hold repair stopped: $message"
-}
-set_dont_use $dont_use_cells
+repair_hold 10 705
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 estimate_parasitics -global_routing
-slack_summary "after repair"
+slack_summary 701 "after repair"
 report_checks -scenes ss -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/groute_paths.rpt
 report_checks -scenes ff -path_delay min -group_path_count 20 -digits 1 > $reports/groute_hold.rpt
