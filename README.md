@@ -64,8 +64,11 @@ Open items, each with its figure in `signoff/pending`:
 - An ECO stage on the routed database did not converge (R07) and was withdrawn.
   The hand-off views beyond the GDS, DEF and netlist are not built.
 - R08 ran at commit `e87dfab`. Commit `b9ecec8` added the cell model that its
-  scan shift simulation needed, and that check was run again and passed; later
-  commits change only documents and the open-items list.
+  scan shift simulation needed, and that check was run again and passed. Commit
+  `16b242f` merged repeated procedures of the clock-tree and global-route stages;
+  rerun on R08's scan database, those stages gave the same figures, and the
+  later stages were not rerun. Other later commits change documents, tests and
+  the open-items list.
 
 Known weaknesses of the bench: mutant survivors 9 (a START accepted while the
 previous acknowledge is still high), 93 (a reset that the register clears by
