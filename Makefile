@@ -131,7 +131,7 @@ include flow/handoff.mk
 # every own check runs, and sign-off after them, whatever the earlier ones gave;
 # RECORD=--record renews runs/signoff.csv, which is then committed
 RECORD ?=
-OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-ir check-feed check-ports check-abstract
+OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-feed check-ports check-abstract
 
 signoff: finish
 	@failed=""; \

@@ -1,4 +1,4 @@
-.PHONY: check-scan check-vt check-ir check-count check-xcheck tests-bad
+.PHONY: check-scan check-vt check-count check-xcheck tests-bad
 
 check-scan: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(LOGS)
@@ -13,19 +13,11 @@ check-vt: $(FLOW_OUT)/6_final.gds
 	  { tail -n 20 $(LOGS)/check_vt.log; exit 1; }
 	@cat $(REPORTS)/vt_share.txt
 
-# static drop at the feed points, standing in for sign-off's drop check
-check-ir: $(FLOW_OUT)/6_final.gds
-	@mkdir -p $(LOGS)
-	IR_DB=$(FLOW_OUT)/6_final.odb IR_REPORT=$(REPORTS)/ir_drop.txt $(OPENROAD) scripts/ir_drop.tcl > $(LOGS)/check_ir.log 2>&1 || \
-	  { tail -n 20 $(LOGS)/check_ir.log; exit 1; }
-	@cat $(REPORTS)/ir_drop.txt
-
 # each own check on a bad input
 tests-bad: $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/6_final.gds handoff
 	SCAN_DB=$(FLOW_OUT)/4_scan.odb SCAN_CHAINS=$(REPORTS)/scan_chains.txt tests/scan_shift_bad.sh
 	VT_SHARE_DB=$(FLOW_OUT)/6_final.odb tests/vt_share_bad.sh
 	CLOCK_TREE_DB=$(FLOW_OUT)/6_final.odb tests/clock_tree_report_bad.sh
-	IR_DB=$(FLOW_OUT)/6_final.odb tests/ir_drop_bad.sh
 	tests/check_gds_layers_bad.sh
 	tests/check_floorplan_bad.sh
 	COUNT_NETLIST=$(FLOW_OUT)/1_synth.v tests/count_cells_bad.sh

@@ -14,9 +14,10 @@ top_supply_layer = "M7"
 
 # macro power for the drop analysis: 3 mW per 256x32 and 8 mW per 64x256 at full activity.
 # The figure here is added to the power that each SRAM's Liberty view already gives in the
-# workload, about 3.0 mW of clock-pin energy at 1.1 GHz, so only the remainder is added.
+# workload, about 3.1 mW of clock-pin energy at 1.1 GHz. The 256x32 view alone reaches its
+# 3 mW, so that macro has no entry; the 64x256 takes the remainder of its 8 mW.
 [power]
-macro_mw = { fakeram7_256x32 = 0.0, fakeram7_64x256 = 5.0 }
+macro_mw = { fakeram7_64x256 = 5.0 }
 
 # core clock, functional
 [[timing.clock]]
