@@ -75,7 +75,10 @@ delete t:\$print
 select -assert-none t:\$_DLATCH* t:\$_SR_*
 
 # flops keep their rtl names
+# splitnets adds its wires in an order that differs from run to run, and every later name
+# and mapping follows that order, so the design is sorted after it.
 splitnets
+sort
 yosys rename -wire t:\$_*DFF*
 opt -purge
 
@@ -91,6 +94,7 @@ close $channel
 abc -D $synthesis_delay_target {*}$liberty_arguments {*}$dont_use -constr $constraints
 
 splitnets
+sort
 opt_clean -purge
 select -assert-none t:DHL* t:DLL* t:DFFHQx4*
 check -assert -mapped
