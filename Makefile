@@ -129,8 +129,10 @@ include flow/checks.mk
 include flow/handoff.mk
 
 # every own check runs, and sign-off after them, whatever the earlier ones gave;
-# RECORD=--record renews runs/signoff.csv, which is then committed
+# RECORD=--record renews runs/signoff.csv, which is then committed, and RELEASE=--release
+# applies the release bars, under which an open item fails
 RECORD ?=
+RELEASE ?=
 OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-feed check-ports check-abstract
 
 signoff: finish
@@ -138,7 +140,7 @@ signoff: finish
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
+	$(SIGNOFF) $(RECORD) $(RELEASE) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:
