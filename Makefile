@@ -133,7 +133,7 @@ include flow/handoff.mk
 # applies the release bars, under which an open item fails
 RECORD ?=
 RELEASE ?=
-OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-feed check-ports check-abstract
+OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-starts check-feed check-ports check-abstract
 
 signoff: finish
 	@failed=""; \

@@ -17,6 +17,7 @@
     "rtl/iseo_picker.sv",
     "rtl/iseo_regs.sv",
     "rtl/iseo_request.sv",
+    "rtl/iseo_reset_seen.sv",
     "rtl/iseo_reset_sync.sv",
     "rtl/iseo_return.sv",
     "rtl/iseo_round_control.sv",

@@ -110,6 +110,12 @@ SRAMs, clock gates and synchronizers are instantiated only through the wrappers
 ``iseo_sync2``. The compressor's lane count is the parameter ``LANES`` of the
 top level, set to 8 (see `Lane count`_).
 
+The assertions in the staging, the output buffer and the stream port are for
+simulation only and are left out of synthesis. They are held off by
+``iseo_reset_seen`` until the unit's synchronized reset has been asserted once,
+because the synchronizer's output is random for the first two clock edges from
+a random start state.
+
 Signals between units
 ~~~~~~~~~~~~~~~~~~~~~
 

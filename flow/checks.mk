@@ -1,4 +1,4 @@
-.PHONY: check-scan check-vt check-count check-xcheck tests-bad
+.PHONY: check-scan check-vt check-count check-xcheck check-starts tests-bad
 
 check-scan: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(LOGS)
@@ -22,6 +22,7 @@ tests-bad: $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/6_final.gds handoff
 	tests/check_floorplan_bad.sh
 	COUNT_NETLIST=$(FLOW_OUT)/1_synth.v tests/count_cells_bad.sh
 	tests/xcheck_bad.sh
+	tests/reset_starts_bad.sh
 	HANDOFF=$(HANDOFF) tests/check_feed_points_bad.sh
 	HANDOFF=$(HANDOFF) tests/check_ports_bad.sh
 	HANDOFF=$(HANDOFF) tests/check_abstract_bad.sh
@@ -36,3 +37,7 @@ check-count: $(FLOW_OUT)/6_final.gds
 # four-state Icarus run of the rtl
 check-xcheck:
 	bash scripts/xcheck.sh
+
+# power-on of the core from random register and memory contents
+check-starts:
+	bash scripts/reset_starts.sh 60

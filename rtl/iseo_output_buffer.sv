@@ -155,7 +155,18 @@ module iseo_output_buffer (
   assign landing_valid = in_flight;
   assign landing_data  = ({256{flight_macro}} & macro_data[1]) | ({256{~flight_macro}} & macro_data[0]);
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic reset_seen;
+
+  iseo_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_seen)
+  );
+
   // the next end-of-round beat is only written after this one has left the port
-  keep_held : assert property (@(posedge clk) disable iff (reset) !(write && beat_last && end_stored));
+  keep_held : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(write && beat_last && end_stored));
+`endif
 
 endmodule

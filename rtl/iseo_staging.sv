@@ -253,10 +253,21 @@ module iseo_staging (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic reset_seen;
+
+  iseo_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_seen)
+  );
+
   // returns must not outrun the staging credits or the end of the round
-  overflow : assert property (@(posedge clk) disable iff (reset) !(write && staged == 8'd128));
-  no_spill : assert property (@(posedge clk) disable iff (reset) !(held == 2'd3 && !line_taken));
-  one_end  : assert property (@(posedge clk) disable iff (reset) !(eor_valid && end_pending));
-  in_round : assert property (@(posedge clk) disable iff (reset) !(write && end_pending));
+  overflow : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(write && staged == 8'd128));
+  no_spill : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(held == 2'd3 && !line_taken));
+  one_end  : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(eor_valid && end_pending));
+  in_round : assert property (@(posedge clk) disable iff (reset || !reset_seen) !(write && end_pending));
+`endif
 
 endmodule

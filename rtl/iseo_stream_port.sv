@@ -131,7 +131,18 @@ module iseo_stream_port (
     end
   end
 
-  no_overrun : assert property (@(posedge clk) disable iff (reset)
+`ifndef SYNTHESIS
+  // checks wait for the first reset
+  logic reset_seen;
+
+  iseo_reset_seen u_reset_seen (
+    .clk   (clk),
+    .reset (reset),
+    .seen  (reset_seen)
+  );
+
+  no_overrun : assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(port_count == 2'd3 && landing_valid && !pop));
+`endif
 
 endmodule

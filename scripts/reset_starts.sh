@@ -1,0 +1,61 @@
+#!/bin/sh
+# usage: scripts/reset_starts.sh [number of start states] [directory of files that replace the RTL files of the same name]
+set -eu
+cd "$(dirname "$0")/.."
+
+starts=${1:-60}
+replace=${2:-}
+out=${STARTS_OUT:-build/reset_starts}
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+case $starts in
+  '' | *[!0-9]* | 0)
+    echo "STARTS FAIL: the number of start states must be a positive integer"
+    exit 1
+    ;;
+esac
+rm -rf "$out"
+mkdir -p "$out/runs"
+
+if [ ! -f "$cells" ]; then
+  echo "STARTS FAIL: no cell models at $cells"
+  exit 1
+fi
+
+rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+bench=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+files=""
+for file in $rtl; do
+  name=$(basename "$file")
+  if [ -n "$replace" ] && [ -f "$replace/$name" ]; then
+    file="$replace/$name"
+  fi
+  files="$files $file"
+done
+
+# The bench's largest generated file takes about nine minutes to compile at -O1, so the
+# model is built at -O0; the runs are short enough that the slower model does not matter.
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+     --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j "${THREADS:-4}" -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+     --Mdir "$out/obj" --top-module iseo_dss_tb -o bench \
+     "$cells" tb/models/*.sv $files $bench > "$out/build.log" 2>&1; then
+  tail -20 "$out/build.log"
+  echo "STARTS FAIL: verilator could not build the bench"
+  exit 1
+fi
+
+# each start state fills every register and memory from its own seed
+failed=0
+for seed in $(seq 1 "$starts"); do
+  log=$out/runs/$seed.log
+  timeout 120 "$out/obj/bench" +test=power_core +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 || true
+  if ! grep -q "^BENCH PASS$" "$log" || grep -q "BENCH FAIL\|BENCH ERROR\|%Error" "$log"; then
+    echo "STARTS ERROR seed $seed: $(grep -m 1 "BENCH FAIL\|BENCH ERROR\|%Error" "$log" || echo "no verdict")"
+    failed=$((failed + 1))
+  fi
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "STARTS FAIL: $failed of $starts start states"
+  exit 1
+fi
+echo "STARTS PASS: $starts start states"

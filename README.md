@@ -80,10 +80,6 @@ Known weaknesses:
   the acknowledge falls within four `apb_clk` cycles, long before BUSY can
   clear, and the shortest core reset is 44 cycles. `mutants.keep` takes a whole
   module, so they are not listed there.
-- With some random start states (11 of 60 seeds of the `power_core` test), RTL
-  assertions fire at time 0, because their `disable iff` uses the synchronized
-  reset, which is itself random until two clock edges have passed. No port is
-  affected, and the committed seeds do not show it.
 - The Liberty abstract is corrected against flat timing by the same margin
   procedure that the abstract check uses, so the check shows agreement between
   two tools on one method rather than an independent model. Its
@@ -107,7 +103,7 @@ Known weaknesses:
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the shared interface budgets |
 | `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, scan shift, Vt share, clock tree, GDS layers, static drop, feed points, port lists, timing abstract, layout picture |
+| `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, random start states, scan shift, Vt share, clock tree, GDS layers, static drop, feed points, port lists, timing abstract, layout picture |
 | `tests/` | each own check run on a bad input |
 | `doc/` | plan, interface, design review, models, integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and `signoff.csv`, the recorded sign-off figures |
@@ -126,8 +122,9 @@ The test command, which CI runs on every landing:
     bash .ci/run
 
 It runs `signoff run signoff/iseo_dss.toml --only lock,design,bench,mutants,coverage`
-beside the flow through placement, then the four-state Icarus run and its run
-on a damaged RTL copy, the early sign-off on the placed database, the floorplan
+beside the flow through placement, then the four-state Icarus run, the
+power-on run from 60 random start states, each with its run on a damaged RTL
+copy, the early sign-off on the placed database, the floorplan
 check and that check's run on a damaged database. Its last line is `N passed, N failed`.
 
 Single steps:
@@ -138,6 +135,7 @@ Single steps:
     make check-floorplan    # floorplan, pin and scan targets on the placed database
     make bench              # lock, design and bench checks of the sign-off
     make mutants            # mutant check
+    make check-starts       # power_core from 60 random start states, no assertion may fire
     make model              # Murphi models, outside CI
     make groute             # scan stitching, clock tree and global route
     make droute             # detailed route
