@@ -160,3 +160,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,063
      - 8,711.1
+   * - `R14 <r14_repeatability.rst>`_ two clean clones
+     - ``696c647``
+     - detailed route, identical at every stage
+     - +7.2 (global route)
+     - 0
+     - +13.0 (global route)
+     - 0
+     - 0
+     -
+     -
