@@ -94,11 +94,11 @@ slack_summary 1001 "routed"
 # Every detailed route of a routed database risks DRT-1231 on pins that nothing touched
 # (R10, and again in the closing run R12 on nets that were only within the slew margin), so
 # the stage repairs only a database with misses or with timing inside its margins.
-# Sign-off read hold 4 ps worse than this extraction on a scan input in R12 (-1.2 ps against
-# +2.8 ps), so hold keeps 5 ps.
+# Sign-off's worst hold, at a scan input each time, came out about 4 ps below this extraction's
+# (R12: -1.2 ps against +2.8 ps, commit 482a08c: +1.7 ps against +5.4 ps), so hold keeps 8 ps.
 set eco_slew_margin 5
 set eco_setup_margin 2
-set eco_hold_margin 5
+set eco_hold_margin 8
 set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
 set hold_worst [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene ff] min], [sta::worst_slack_scene [sta::find_scene ss] min])}]
 if {[report_violations before] == 0 && $setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin} {
@@ -142,13 +142,15 @@ set routed_pins [net_pins]
 
 # repair
 # Slew and capacitance with a margin of 5% under their limits, then setup and hold to their
-# margins. Repair sees the changed nets by wire load, since only the routed ones have a SPEF.
-# The M6 adjustment is the global-route stage's, so that the router sees the same capacity.
+# margins. The M6 adjustment is the global-route stage's, so that the router sees the same
+# capacity. Rebuffering builds its trees from global routes, which the routed database no longer
+# holds for every net (RSZ-0074 at a 25 ps setup margin on the database of commit 482a08c), so
+# setup is repaired by sizing and threshold voltage only.
 set eco_hold_buffer_percent 0.1
 set_global_routing_layer_adjustment M6 0.05
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffering -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent} message]} {
   utl::warn FLW 1005 "hold repair stopped: $message"
