@@ -21,16 +21,8 @@ if [ ! -f "$cells" ]; then
   exit 1
 fi
 
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-files=""
-for file in $rtl; do
-  name=$(basename "$file")
-  if [ -n "$replace" ] && [ -f "$replace/$name" ]; then
-    file="$replace/$name"
-  fi
-  files="$files $file"
-done
+files=$(sh scripts/rtl_files.sh "$replace")
 
 # The bench's largest generated file takes about nine minutes to compile at -O1, so the
 # model is built at -O0; the runs are short enough that the slower model does not matter.

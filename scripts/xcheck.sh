@@ -13,15 +13,7 @@ if [ ! -f "$cells" ]; then
   exit 1
 fi
 
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-files=""
-for file in $rtl; do
-  name=$(basename "$file")
-  if [ -n "$replace" ] && [ -f "$replace/$name" ]; then
-    file="$replace/$name"
-  fi
-  files="$files $file"
-done
+files=$(sh scripts/rtl_files.sh "$replace")
 
 # Concurrent assertions are left to the Verilator runs, since Icarus does not take them.
 # The warnings on the timing paths of the kit's cell file are filtered out.
