@@ -170,3 +170,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      -
      -
+   * - `R15 <r15_corrected_limits.rst>`_
+     - ``482a08c``
+     - GDS and hand-off views, SIGNOFF PASS
+     - +5.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     -
+     - 8,716.1
