@@ -178,5 +178,5 @@ figures on the extracted layout and DRC counts the router's markers.
      - +1.7
      - 0
      - 0
-     -
+     - 59,105
      - 8,716.1
