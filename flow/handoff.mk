@@ -9,9 +9,10 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_SCRIPTS := flow/config.tcl flow/handoff_timing.tcl constraints/*.sdc constraints/*.tcl
 export HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/iseo_dss_$(corner).lib $(HANDOFF)/lib/iseo_dss_$(corner)_min.lib)
 
 handoff: $(HANDOFF)/iseo_dss.gds $(HANDOFF)/iseo_dss.lef $(HANDOFF)/iseo_dss.v $(HANDOFF)/iseo_dss_pg.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/iseo_dss_$(corner).lib $(HANDOFF)/spef/iseo_dss_$(corner).spef) \
+  $(HANDOFF_LIBS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/iseo_dss_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/iseo_dss_$(mode)_$(corner).sdc))
 	@ls -l $(HANDOFF) $(HANDOFF)/*/
 
@@ -39,11 +40,12 @@ $(HANDOFF)/spef/iseo_dss_%.spef: $(HANDOFF_WORK)/iseo_dss.spef
 	@mkdir -p $(@D)
 	ln -f $< $@
 
-# timing abstract, one corner a session
-$(HANDOFF)/lib/iseo_dss_%.lib: $(HANDOFF)/spef/iseo_dss_%.spef $(FINAL).odb flow/handoff_abstract.tcl $(HANDOFF_SCRIPTS)
+# Timing abstract, late and early library, one corner a session. The early library's name also
+# matches the first pattern, but make takes the shorter stem, the corner.
+$(HANDOFF)/lib/iseo_dss_%.lib $(HANDOFF)/lib/iseo_dss_%_min.lib: $(HANDOFF)/spef/iseo_dss_%.spef $(FINAL).odb flow/handoff_abstract.tcl $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
-	HANDOFF_CORNER=$* HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$< HANDOFF_LIB=$@ HANDOFF_REPORT=$(HANDOFF_WORK)/abstract_$*.txt \
-	  $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/abstract_$*.log; exit 1; }
+	HANDOFF_CORNER=$* HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$< HANDOFF_LIB=$(@D)/iseo_dss_$*.lib HANDOFF_MIN_LIB=$(@D)/iseo_dss_$*_min.lib \
+	  HANDOFF_REPORT=$(HANDOFF_WORK)/abstract_$*.txt $(OPENROAD) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/abstract_$*.log; exit 1; }
 	@tail -n +4 $(HANDOFF_WORK)/abstract_$*.txt
 
 # mean clock arrival and reference register of each mode and corner, as sign-off finds them
@@ -64,23 +66,22 @@ $(HANDOFF)/sdc/iseo_dss_%.sdc: $(HANDOFF_WORK)/arrival_%.txt flow/handoff_sdc.tc
 check-feed: $(HANDOFF)/iseo_dss.lef $(HANDOFF)/iseo_dss.gds
 	$(PYTHON_EXE) scripts/check_feed_points.py $^ signoff/iseo_dss.toml $(KIT)/KLayout/asap7.lyt
 
-check-ports: $(HANDOFF)/iseo_dss.lef $(HANDOFF)/iseo_dss.v $(HANDOFF)/iseo_dss_pg.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/iseo_dss_$(corner).lib)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "Liberty of $$corner"; \
-	  $(PYTHON_EXE) scripts/check_ports.py $(HANDOFF)/iseo_dss.lef $(HANDOFF)/lib/iseo_dss_$$corner.lib \
+check-ports: $(HANDOFF)/iseo_dss.lef $(HANDOFF)/iseo_dss.v $(HANDOFF)/iseo_dss_pg.v $(HANDOFF_LIBS)
+	@for lib in $(HANDOFF_LIBS); do \
+	  echo "Liberty $$(basename $$lib)"; \
+	  $(PYTHON_EXE) scripts/check_ports.py $(HANDOFF)/iseo_dss.lef $$lib \
 	    $(HANDOFF)/iseo_dss.v $(HANDOFF)/iseo_dss_pg.v design.json || exit 1; \
 	done
 
-# flat timing of the netlist, one corner a session
-check-abstract: $(HANDOFF)/iseo_dss.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/iseo_dss_$(corner).lib $(HANDOFF)/spef/iseo_dss_$(corner).spef)
+# a wrapper top timed with the abstract and with the netlist, each corner and view a session
+check-abstract: $(HANDOFF)/iseo_dss.v $(HANDOFF_LIBS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/iseo_dss_$(corner).spef $(HANDOFF_WORK)/arrival_func_$(corner).txt)
 	@mkdir -p $(HANDOFF_WORK)
 	@failed=""; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF=$(HANDOFF) ABSTRACT_CORNER=$$corner ABSTRACT_REPORT=$(HANDOFF_WORK)/check_abstract_$$corner.txt \
 	    sta -no_init -no_splash -exit -threads $(THREADS) scripts/check_abstract.tcl > $(HANDOFF_WORK)/check_abstract_$$corner.log 2>&1 || \
 	    failed="$$failed $$corner"; \
-	  grep "^FAIL\|worst difference\|note:\|arcs in the abstract\|^check_abstract" $(HANDOFF_WORK)/check_abstract_$$corner.log | head -n 12; \
+	  grep "^FAIL\|worst difference\|timed in\|^check_abstract" $(HANDOFF_WORK)/check_abstract_$$corner.log | head -n 12; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check_abstract: failed at$$failed"; exit 1; fi

@@ -1,9 +1,11 @@
 #!/bin/sh
-# check_abstract must fail on a missing Liberty view and on a copy of the fast view whose setup
-# arc of upd_addr[0] is 20 ps late
+# check_abstract must fail on a missing Liberty view, on the fast view as write_timing_model
+# wrote it, and on the fast view with its late library read for the early one too
 set -u
 cd "$(dirname "$0")/.."
 handoff=${HANDOFF:-build/handoff}
+handoff_work=${HANDOFF_WORK:-build/handoff_work}
+export THREADS=${THREADS:-4}
 work=build/tests/check_abstract_bad
 rm -rf "$work"
 mkdir -p "$work"
@@ -17,36 +19,44 @@ expect() {
   grep -q "$1" "$2" || fail "no line matching '$1' in $2"
 }
 
-lib=$handoff/lib/iseo_dss_FF.lib
-[ -r "$lib" ] || fail "$lib is missing"
+late=$handoff/lib/iseo_dss_FF.lib
+early=$handoff/lib/iseo_dss_FF_min.lib
+raw=$handoff_work/abstract_FF.raw.lib
+for path in "$late" "$early" "$raw"; do
+  [ -r "$path" ] || fail "$path is missing"
+done
+
+run() {
+  name=$1
+  shift
+  env HANDOFF="$handoff" ABSTRACT_CORNER=FF ABSTRACT_WORK="$work/$name" ABSTRACT_ARRIVAL="$handoff_work/arrival_func_FF.txt" \
+    ABSTRACT_REPORT="$work/$name.txt" "$@" sta -no_init -no_splash -exit scripts/check_abstract.tcl > "$work/$name.log" 2>&1
+}
 
 # no Liberty view
-if ABSTRACT_CORNER=FF ABSTRACT_LIB="$work/none.lib" ABSTRACT_REPORT="$work/missing.txt" \
-  sta -no_init -no_splash -exit scripts/check_abstract.tcl > "$work/missing.log" 2>&1; then
+if run missing ABSTRACT_LIB="$work/none.lib"; then
   fail "passed without a Liberty view"
 fi
 expect "^FAIL input: .*none.lib is missing" "$work/missing.log"
 
-# 20 ps more on the rising setup constraint of upd_addr[0]
-awk '
-  /pin\("upd_addr\[0\]"\)/ { pin = 1 }
-  pin && /timing_type : setup_rising/ { setup = 1 }
-  pin && setup && /rise_constraint/ { rise = 1 }
-  pin && setup && rise && /values\(/ {
-    match($0, /"[-0-9.]+"/)
-    value = substr($0, RSTART + 1, RLENGTH - 2) + 20
-    sub(/"[-0-9.]+"/, "\"" sprintf("%.5f", value) "\"")
-    pin = 0; setup = 0; rise = 0
-  }
-  { print }
-' "$lib" > "$work/late.lib"
-cmp -s "$lib" "$work/late.lib" && fail "could not change the setup arc of upd_addr[0]"
-if HANDOFF="$handoff" ABSTRACT_CORNER=FF ABSTRACT_LIB="$work/late.lib" ABSTRACT_REPORT="$work/late.txt" \
-  sta -no_init -no_splash -exit scripts/check_abstract.tcl > "$work/late.log" 2>&1; then
-  fail "passed on the changed view"
+# Before its moves the view has the latest clock to output for hold too, and no derates.
+# rec_tvalid has the largest spread between its latest and earliest arrival.
+if run raw ABSTRACT_LIB="$raw" ABSTRACT_MIN_LIB="$raw"; then
+  fail "passed on the view as written"
 fi
-expect "^FAIL upd_addr\[0\]: setup from core_clk (rise)" "$work/late.log"
-expect "^check_abstract: 1 arcs off by more than 5.0 ps or unmatched at FF" "$work/late.log"
+grep "^FAIL" "$work/raw.log" | head -n 1 | grep -q "^FAIL rec_tvalid: hold slack" ||
+  fail "the worst port of the view as written is not the hold of rec_tvalid"
+expect "^FAIL .*: setup slack" "$work/raw.log"
 
-grep "^FAIL\|worst difference\|^check_abstract:" "$work/late.log"
+# the late library for hold fails the outputs' hold only
+if run late ABSTRACT_MIN_LIB="$late"; then
+  fail "passed with the late library for hold"
+fi
+grep "^FAIL" "$work/late.log" | head -n 1 | grep -q "^FAIL rec_tvalid: hold slack" ||
+  fail "the worst port with the late library for hold is not the hold of rec_tvalid"
+if grep "^FAIL" "$work/late.log" | grep -v "^FAIL [a-z_]*\(\[[0-9]*\]\)\?: hold slack" | grep -q .; then
+  fail "the late library for hold fails more than hold"
+fi
+
+grep "^FAIL\|worst difference\|^check_abstract:" "$work/raw.log" "$work/late.log" | head -n 12
 echo "check_abstract_bad: pass"
