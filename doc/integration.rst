@@ -43,8 +43,11 @@ constraints.
      - parasitics of every routed net
      - ``extract_parasitics`` in ``flow/handoff_extract.tcl``
    * - ``lib/iseo_dss_SS.lib``, ``_TT``, ``_FF``
-     - the timing abstract at each corner (see `Timing abstract`_)
+     - the timing abstract at each corner, late library (see `Timing abstract`_)
      - ``write_timing_model`` in ``flow/handoff_abstract.tcl``
+   * - ``lib/iseo_dss_SS_min.lib``, ``_TT_min``, ``_FF_min``
+     - the timing abstract at each corner, early library
+     - the same session as the late library
    * - ``sdc/iseo_dss_MODE_CORNER.sdc``
      - the constraints of the ``func`` and ``shift`` modes at each corner (see
        `Constraints`_)
@@ -86,25 +89,50 @@ Timing abstract
 Each corner is written in an OpenROAD session of its own, from the final
 database with its extracted parasitics and the functional mode's constraints.
 With several corners loaded, the fast view would take the slow corner's clock to
-output. The constraints' ``set_driving_cell`` is left out, because
-``write_timing_model`` counts a clock port's driving cell into every arc. The
-arcs therefore count from an ideal edge at the clock pin, and the top's own
-clock driver comes on top.
+output. Each corner has two libraries with the same cell and pins, a late one
+(``iseo_dss_SS.lib``) and an early one (``iseo_dss_SS_min.lib``). Both carry the
+same setup and hold arcs, setup from the latest data and hold from the
+earliest. The clock-to-output arcs give the latest arrival in the late library
+and the earliest in the early one, so the top's hold checks on the block's
+outputs read the earliest arrival.
 
 Every input has setup and hold arcs from the rising edge of ``core_clk`` or
 ``apb_clk`` (``core_rst_n`` from both, and ``scan_en`` none, since it is held at
-0), every output a clock-to-output arc from its clock pin. The clock pins carry
-the tree's shortest and longest insertion delay. VDD and VSS are power and
-ground pins at the corner's voltage (0.63, 0.70 and 0.77 V).
+0), every output a clock-to-output arc from its clock pin. The reset pins have
+setup arcs only, without the clock latency, as the constraints bound them with
+``set_max_delay -ignore_clock_latency``. The clock pins carry the tree's
+shortest and longest insertion delay. VDD and VSS are power and ground pins at
+the corner's voltage (0.63, 0.70 and 0.77 V).
 
-``write_timing_model`` sets the constraints' derates aside, and its
-clock-to-output tables leave out the load of the port's own net. The session
-therefore times the block flat with the derates (5% on cells and nets, 10% on
-the SRAMs), and each setup, hold and clock-to-output figure is replaced by the
-flat one. A clock-to-output table is shifted as a whole so that it gives the
-flat arrival at the 5 fF load of the constraints. The figures moved as follows in
-the views built from run R13's final database (a negative move lowers the
-figure):
+The top reads the late library of each corner as its maximum view and the early
+library as its minimum view. The arcs already hold the block's derates, so the
+top sets a derate of 1.0 on the block's instance. For an instance ``u_dss``:
+
+.. code-block:: tcl
+
+   define_corners ss tt ff
+   foreach {corner name} {ss SS tt TT ff FF} {
+     read_liberty -corner $corner -max build/handoff/lib/iseo_dss_$name.lib
+     read_liberty -corner $corner -min build/handoff/lib/iseo_dss_${name}_min.lib
+   }
+   foreach side {-early -late} {
+     set_timing_derate $side -cell_delay 1.0 [get_cells u_dss]
+     set_timing_derate $side -cell_check 1.0 [get_cells u_dss]
+   }
+
+``write_timing_model`` sets the constraints' derates aside, its clock-to-output
+tables leave out the load of the port's own net, and it counts a clock port's
+driving cell into every arc. The model is therefore written without the
+drivers, and the session then times the block flat with the derates (5% on
+cells and nets, 10% on the SRAMs) and with the constraints' BUFx4_ASAP7_75t_R on
+every input and clock pin. Each setup, hold and clock-to-output figure is
+replaced by the flat one, less the drive delay at the pins as a top computes it
+with the port's net as one capacitance, the pin capacitance of the abstract.
+The top adds its own drive delay there. A clock-to-output table is shifted as a
+whole so that it gives the flat arrival at the 5 fF load of the constraints plus
+the pin's own capacitance, which the top adds to the load. The figures moved as
+follows in the views built from the final database of run R15
+flow at commit ``482a08c`` (a negative move lowers the figure):
 
 .. list-table::
    :header-rows: 1
@@ -112,27 +140,50 @@ figure):
    * - Corner
      - Setup arcs
      - Hold arcs
-     - Clock-to-output arcs
+     - Late clock-to-output arcs
+     - Early clock-to-output arcs
    * - SS
-     - 5.9 to 26.3 ps
-     - 6.1 to 25.9 ps
-     - -17.1 to 52.3 ps
+     - 3.5 to 26.6 ps
+     - 8.8 to 26.5 ps
+     - 17.0 to 42.6 ps
+     - -334.6 to -8.3 ps
    * - TT
-     - 4.7 to 19.8 ps
-     - 4.8 to 18.8 ps
-     - -10.3 to 37.0 ps
+     - 4.7 to 19.4 ps
+     - 4.6 to 19.0 ps
+     - 10.2 to 31.7 ps
+     - -251.1 to -7.9 ps
    * - FF
-     - 4.0 to 16.3 ps
-     - 4.1 to 15.0 ps
-     - -6.6 to 29.2 ps
+     - 5.0 to 15.9 ps
+     - 2.6 to 15.2 ps
+     - 6.5 to 25.8 ps
+     - -202.5 to -7.0 ps
 
-The insertion delays on the clock pins are as written, without derates. A
-clock-to-output arc gives the latest arrival, and the top's hold checks on the
-block's outputs read the same arc. They are optimistic by the spread between
-the latest and earliest arrival at the output, which is largest at
-``rec_tvalid``: 379.0 ps at SS, 287.6 ps at TT and 235.6 ps at FF in run R13. The top must
-check hold on the block's outputs by flat timing with the netlist and SPEF, or
-keep that margin.
+The reset pins' setup arcs moved by 61 to 224 ps more, the clock latency that
+the written model counts into them. The early and late clock-to-output arcs are
+furthest apart at ``rec_tvalid``, which is the stream's valid bit ANDed with the
+synchronized core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late arc, rising
+     - Early arc, rising
+   * - SS
+     - 751.1 ps
+     - 373.9 ps
+   * - TT
+     - 566.5 ps
+     - 283.7 ps
+   * - FF
+     - 463.1 ps
+     - 234.8 ps
+
+These are the arcs at the 5 fF load, from the clock pin. The arcs hold for the
+constraints' driver at every input. A top whose drivers give another slew at
+the pins moves the block's first cells in a way that the scalar arcs do not
+follow. The insertion delays on the clock pins are as written, without derates
+and without the drivers.
 
 No port's worst path starts or ends at an SRAM, and the mean clock arrivals
 below leave the SRAMs out. The SRAMs' clock pins still load the tree with the
@@ -191,11 +242,44 @@ Own checks on the views
 
 ``make signoff`` runs three checks on the views, and ``make tests-bad`` shows
 each of them failing on a damaged copy. On the views built from run R13's final
-database all three pass, with 54 VDD and 48 VSS feed points on 9 and 8 lines,
-31 ports of 1,010 bits, and no arc of the abstract more than 0.01 ps from the
-flat timing at any corner. The abstract is corrected to the flat timing by the
-same procedure that the check uses, so the check shows that two tools agree on
-one method, not that the method is right.
+database ``check-feed`` and ``check-ports`` pass, with 54 VDD and 48 VSS feed
+points on 9 and 8 lines and 31 ports of 1,010 bits. ``check-ports`` reads the
+late and the early library of every corner, and passed on all six on the
+repeat of run R13's flow below.
+
+``check-abstract`` times the abstract as a top reads it. It writes a wrapper
+top (``build/handoff_work/check_abstract_top.v``) that instantiates
+``iseo_dss`` with every port brought out, and times it at each corner in two
+``sta`` sessions, once with the late and early libraries and once with
+``iseo_dss.v`` and its SPEF. Both read the functional constraints at the
+wrapper's ports, with the clocks, the BUFx4_ASAP7_75t_R drivers, the 5 fF loads
+and the budgets counted from each clock's mean arrival at the block's
+registers. On the repeat of run R13's flow at commit ``482a08c`` it passed at
+every corner, in about 3 minutes a corner with 4 threads, nearly all of it
+the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup difference
+     - Worst hold difference
+   * - SS
+     - 1.16 ps (``rdret_data[203]``, rising)
+     - 1.16 ps (``rdreq_tag[0]``, rising)
+   * - TT
+     - 0.71 ps (``rdret_data[12]``, rising)
+     - 0.71 ps (``rec_tlast``, falling)
+   * - FF
+     - 0.51 ps (``rdret_valid``, rising)
+     - 0.51 ps (``rec_tdata[111]``, rising)
+
+A top that times the block's netlist inside its own reads its own SPEF first
+and the block's after it with ``read_spef -path u_dss
+-keep_capacitive_coupling``. OpenSTA joins a port net of the block to the top's
+driver only when the top's net already has parasitics, and it drops the
+coupling capacitance of the block's port nets without the option (1.1 fF at
+``rec_tdata[42]``, 6.4 ps of clock to output at SS).
 
 .. list-table::
    :header-rows: 1
@@ -211,14 +295,14 @@ one method, not that the method is right.
        ``scripts/feed_points.py`` gives for the abstract's outline, and every
        strap of the abstract lies on M7 in the GDS
    * - ``check-abstract``
-     - ``scripts/check_abstract.tcl``
-     - at each corner, every setup, hold and clock-to-output figure of the
-       Liberty abstract is within 5 ps of OpenSTA's flat timing of
-       ``iseo_dss.v`` with its SPEF and the functional constraints without
-       drivers, and neither has an arc that the other lacks
+     - ``scripts/check_abstract.tcl``, ``scripts/port_slack.tcl``
+     - at each corner, the worst setup and hold slack of every input and
+       output, rising and falling, is within 5 ps between the wrapper top timed
+       with the two libraries and timed with the netlist and SPEF, and no port
+       is timed in one and not the other
    * - ``check-ports``
      - ``scripts/check_ports.py``
-     - the LEF, the Liberty view of each corner, both netlists and the RTL top
+     - the LEF, both Liberty views of each corner, both netlists and the RTL top
        as Yosys reads it (scan ports included) have the same ports with the
        same directions and widths, and the same supplies
 

@@ -28,6 +28,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # abc maps for this combinational delay: the period less clock to output, setup, uncertainty and wire
 set synthesis_delay_target 700
 set synthesis_driver_cell BUFx2_ASAP7_75t_L
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set synthesis_load 3.9
 
 # floorplan

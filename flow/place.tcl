@@ -8,6 +8,36 @@ set block [ord::get_db_block]
 # the buffers left in it ran three times longer for the same slack.
 remove_buffers
 global_placement -timing_driven -density $place_density
+
+# An output that logic drives directly gets a buffer of its own, which also feeds nothing
+# inside. Repair had buffered rec_tvalid in every run until the sorted netlist of commit
+# 696c647 left it on a NOR2 that also feeds an AND3, and sign-off's port buffer check failed.
+set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 402 "$name: port buffer after [[$driver getMaster] getName] [$driver getName]"
+}
 estimate_parasitics -placement
 
 # electrical repair
