@@ -27,13 +27,17 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "" || [regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
     continue
   }
+  # The port keeps its net, whose name is the port's, and the logic moves to a new net. The
+  # other way round, the netlist names the logic's net like the port and loops (R16).
   set name [$bterm getName]
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
-  set port_net [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inner_net [odb::dbNet_create $block ${name}_inner]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm Y] connect $net
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   utl::info FLW 402 "$name: port buffer after [[$driver getMaster] getName] [$driver getName]"
