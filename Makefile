@@ -129,8 +129,9 @@ include flow/checks.mk
 include flow/handoff.mk
 
 # every own check runs, and sign-off after them, whatever the earlier ones gave;
-# RECORD=--record renews runs/signoff.csv, which is then committed, and RELEASE=--release
-# applies the release bars, under which an open item fails
+# RECORD=--record renews runs/signoff.csv, which is then committed. RELEASE=--release adds a
+# second sign-off under the release bars, in a folder of its own, since the sign-off takes
+# --record and --release only in separate runs and the release compares with the record.
 RECORD ?=
 RELEASE ?=
 OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-starts check-feed check-ports check-abstract
@@ -140,7 +141,10 @@ signoff: finish
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) $(RECORD) $(RELEASE) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
+	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
+	if [ -n "$(RELEASE)" ]; then \
+	  $(SIGNOFF) $(RELEASE) --out $(SIGNOFF_OUT)/release || failed="$$failed release"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:

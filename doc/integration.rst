@@ -61,10 +61,8 @@ sets (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6). The netlists leave
 out the tap and filler cells, which hold no logic. The stack itself is handed
 over as ``flow/stack.tcl`` and its command, ``make stack`` (see `Stack`_).
 
-The views of release 1.0 come from the final database of run R13. Its sign-off
-is open on two checks that the installed ``signoff`` cannot run on the locked
-limits, the static drop and the power, for which the project's own drop check
-stands in (see `Power`_). Every other check passed.
+The views of release 1.0 come from the final database of run @RUN@, a clean
+``make signoff`` of commit ``@COMMIT@``, whose sign-off gave @VERDICT@.
 
 Abstract
 ~~~~~~~~
@@ -131,8 +129,8 @@ with the port's net as one capacitance, the pin capacitance of the abstract.
 The top adds its own drive delay there. A clock-to-output table is shifted as a
 whole so that it gives the flat arrival at the 5 fF load of the constraints plus
 the pin's own capacitance, which the top adds to the load. The figures moved as
-follows in the views built from the final database of run R15
-flow at commit ``482a08c`` (a negative move lowers the figure):
+follows in the views built from the final database of run @RUN@ (a negative move
+lowers the figure):
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +224,7 @@ shift mode.
      - 177.9 ps
      - 77.3 ps
 
-These are the means of run R13, which its sign-off's port-skew check measured
+These are the means of run @RUN@, which its sign-off's port-skew check measured
 in the same way. The shift mode has the same figures and reference registers at
 every corner.
 
@@ -241,11 +239,10 @@ Own checks on the views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs three checks on the views, and ``make tests-bad`` shows
-each of them failing on a damaged copy. On the views built from run R13's final
+each of them failing on a damaged copy. On the views built from run @RUN@'s final
 database ``check-feed`` and ``check-ports`` pass, with 54 VDD and 48 VSS feed
 points on 9 and 8 lines and 31 ports of 1,010 bits. ``check-ports`` reads the
-late and the early library of every corner, and passed on all six on the
-repeat of run R13's flow below.
+late and the early library of every corner, and passed on all six.
 
 ``check-abstract`` times the abstract as a top reads it. It writes a wrapper
 top (``build/handoff_work/check_abstract_top.v``) that instantiates
@@ -254,8 +251,8 @@ top (``build/handoff_work/check_abstract_top.v``) that instantiates
 ``iseo_dss.v`` and its SPEF. Both read the functional constraints at the
 wrapper's ports, with the clocks, the BUFx4_ASAP7_75t_R drivers, the 5 fF loads
 and the budgets counted from each clock's mean arrival at the block's
-registers. On the repeat of run R13's flow at commit ``482a08c`` it passed at
-every corner, in about 3 minutes a corner with 4 threads, nearly all of it
+registers. On run @RUN@ it passed at
+every corner, in about 3 minutes a corner, nearly all of it
 the netlist:
 
 .. list-table::
@@ -328,7 +325,7 @@ Outline and pins
 The die is 252.882 x 169.290 um, wide side north, with the core inset by 1.08 um
 on every side. Pins on the north and south edges are on M5, those on the east
 and west edges on M4. The regions below are fixed by the floorplan, and the
-positions within them are those of the abstract of release 1.0 (run R13).
+positions within them are those of the abstract of release 1.0 (run @RUN@).
 Coordinates are in um from the die's south-west corner.
 
 .. list-table::
@@ -382,8 +379,8 @@ Both clocks enter on the west edge near the south-west corner, where the
 controller's clock spine ends. Inside the block the core clock must reach every
 register and macro clock pin within 350 ps with at most 80 ps of skew at the
 slow corner. The clock uncertainty is 27 ps for setup and 8 ps for hold on both
-clocks. The tree of run R13 meets both caps, with 296.7 ps of insertion delay and
-47.6 ps of skew for the core clock at SS on the extracted wires, and 42 ps of
+clocks. The tree of run @RUN@ meets both caps, with @INS@ ps of insertion delay and
+@SKEW@ ps of skew for the core clock at SS on the extracted wires, and @SLEW@ ps of
 clock-pin slew at the typical corner (60 ps allowed).
 
 Port delays count from the mean clock arrival at the block's registers, with
@@ -531,15 +528,14 @@ and gives a higher drop.
        macros
      - not limited
 
-The block's power for the drop analysis is 124 mW: 96 mW in the 22 macros at the
-requirements' figures (3 mW for each 256x32 tag bank and 8 mW for each 64x256
-macro) and 28 mW in the standard cells, from OpenSTA at the typical corner with
-an activity of 0.05 (run R13). The sign-off's workload gave 29.8 mW for the
-standard cells of run R12 and 3.10 mW for each tag bank from its Liberty view. The static drop budget is
-3% of the supply on VDD and 3% on VSS, measured from the feed points held at
-the supply. The drop of the top's own grid up to the feed points adds to it.
-The chip's static drop target is also 3%, so the share left to the top has not
-been agreed.
+The sign-off's power check runs the bench's workload at the typical corner and
+gives the block @POWER@ mW in run @RUN@, @MACRO_POWER@ mW of it in the 22 macros.
+Each 256x32 tag bank draws @TAG_MW@ mW from its Liberty view alone, and each
+64x256 macro @WIDE_MW@ mW, to which the limits add 5.0 mW. The static drop
+budget is 3% of the supply on VDD and 3% on VSS, measured from the feed points
+held at the supply. The drop of the top's own grid up to the feed points adds
+to it. The chip's static drop target is also 3%, so the share left to the top
+has not been agreed.
 
 .. list-table::
    :header-rows: 1
@@ -548,23 +544,17 @@ been agreed.
      - Static drop
      - Worst place
    * - VDD
-     - 1.48% (10.4 mV)
-     - the clock tap buffer at the west end of a row in the channel of tag
-       column 2, at (68.7, 126.6)
+     - @VDD_PCT@% (@VDD_MV@ mV)
+     - @VDD_AT@
    * - VSS
-     - 1.87% (13.1 mV)
-     - tag bank 2 on the west edge, at (5.3, 96.4)
+     - @VSS_PCT@% (@VSS_MV@ mV)
+     - @VSS_AT@
 
-These figures come from the project's own drop check (``make check-ir``) on
-the final database of run R13, with sources only at the feed points. The
-sign-off's drop check could not run on the locked limits, which give the tag
-banks 0.0 mW on top of their Liberty power, a value that the installed
-``signoff`` refuses. A scratch trial of the same grid on run R08's database gave
-1.52% and 1.91% by the sign-off's analysis with that entry left out. On the grid
-of run R08 the drop was 2.1% on VDD and 2.5% on VSS at this power. The drop
-builds up on M7 between the feed point and the nearest M6 row and on M6 between
-the feed line and the macros. The macros' M5 straps and cuts take 5 to 7% of
-it (run record R09).
+These figures come from the sign-off's drop check on the final database of run
+@RUN@, with sources only at the feed points (``scripts/power_figures.py`` reads
+them from its results). The drop builds up on M7 between the feed point and the
+nearest M6 row and on M6 between the feed line and the macros. The macros' M5
+straps and cuts take 5 to 7% of it (run record R09).
 
 Scan
 ----
@@ -592,8 +582,7 @@ input of every flip-flop and opens every clock gate, and both clocks then run at
 two stages stay together. Every scan flop has an inverting output, so each chain
 inverts at every stage, and the test patterns must account for it. The chains
 are stitched after placement, leaf by leaf of the clock tree, so their order
-comes with the routed netlist. In run R13 two core chains hold 636 flops, the
-other 14 hold 635, and the APB chain 393. In the shift mode both clocks run at
+comes with the routed netlist. In run @RUN@ @CHAINS@. In the shift mode both clocks run at
 100 MHz, and a full load of the longest chain takes 636 cycles. In the RTL and the synthesized netlist the
 chain outputs are tied low.
 

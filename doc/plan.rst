@@ -967,12 +967,12 @@ feed points as the supply's sources for the drop analysis.
      - horizontal
      - a VDD and VSS pair every 5 um, with a pair centred on each row of feed
        points; 0.544 um straps across the tag store, 0.416 um elsewhere
-     - 24.2% of the tracks in the grid trial R09 and in run R13 (21.9% in R08
+     - @M6@% of the tracks in run @RUN@ and 24.2% in the grid trial R09 (21.9% in R08
        with 0.416 um straps throughout)
    * - M7
      - vertical
      - three 0.544 um straps 0.704 um apart, centred on each feed line
-     - 14.4% of the tracks in runs R04, R08 and R13
+     - @M7@% of the tracks in run @RUN@, as in runs R04, R08 and R13
 
 Strap widths are taken from the width table of the technology LEF (0.032, 0.16,
 0.288, 0.416 and 0.544 um on M6 and M7). The DRC deck caps both layers at 0.64
@@ -995,10 +995,9 @@ drop built up on M7 between the feed point and the nearest M6 row, and on M6
 between the feed line and the macro's M5 straps. VSS was worse because banks 0
 and 2 lie west of the first VSS line and draw their current across M6 from one
 side. The M6 pairs now sit on the rows of feed points, and the pairs across the
-tag store are 0.544 um wide (run record R09). In run R13 the project's own
-drop check, with the macros at 96 mW and 124 mW in all, gave 1.48% on VDD and
-1.87% on VSS. The sign-off's drop check cannot run on the locked limits, as the
-integration notes describe.
+tag store are 0.544 um wide (run record R09). In run @RUN@ the sign-off's drop
+check, at @POWER@ mW in the workload with @MACRO_POWER@ mW in the macros, gave
+@VDD_PCT@% on VDD and @VSS_PCT@% on VSS.
 
 Clocks and clock tree
 ---------------------
