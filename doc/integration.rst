@@ -61,8 +61,11 @@ sets (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6). The netlists leave
 out the tap and filler cells, which hold no logic. The stack itself is handed
 over as ``flow/stack.tcl`` and its command, ``make stack`` (see `Stack`_).
 
-The views of release 1.0 come from the final database of run @RUN@, a clean
-``make signoff`` of commit ``@COMMIT@``, whose sign-off gave @VERDICT@.
+The figures below come from the final database of run R16, a clean
+``make signoff`` of commit ``53d6ba2``. Release 1.0 has not been made. The
+netlists of run R16 loop at ``rec_tvalid``, whose port buffer drives the port's
+net under the name of the logic's net, and commit ``26e9417`` removes the loop,
+so the views of run R16 must not be handed over.
 
 Abstract
 ~~~~~~~~
@@ -129,7 +132,7 @@ with the port's net as one capacitance, the pin capacitance of the abstract.
 The top adds its own drive delay there. A clock-to-output table is shifted as a
 whole so that it gives the flat arrival at the 5 fF load of the constraints plus
 the pin's own capacitance, which the top adds to the load. The figures moved as
-follows in the views built from the final database of run @RUN@ (a negative move
+follows in the views built from the final database of run R15 (a negative move
 lowers the figure):
 
 .. list-table::
@@ -159,7 +162,7 @@ lowers the figure):
 The reset pins' setup arcs moved by 61 to 224 ps more, the clock latency that
 the written model counts into them. The early and late clock-to-output arcs are
 furthest apart at ``rec_tvalid``, which is the stream's valid bit ANDed with the
-synchronized core reset:
+synchronized core reset. In the views of run R15 they were:
 
 .. list-table::
    :header-rows: 1
@@ -213,18 +216,18 @@ shift mode.
      - ``apb_clk`` mean arrival
    * - func
      - SS
-     - 252.4 ps
-     - 124.5 ps
+     - 252.1 ps
+     - 123.1 ps
    * - func
      - TT
-     - 203.2 ps
-     - 93.5 ps
+     - 202.6 ps
+     - 92.5 ps
    * - func
      - FF
-     - 177.9 ps
-     - 77.3 ps
+     - 176.9 ps
+     - 76.5 ps
 
-These are the means of run @RUN@, which its sign-off's port-skew check measured
+These are the means of run R16, which its sign-off's port-skew check measured
 in the same way. The shift mode has the same figures and reference registers at
 every corner.
 
@@ -239,7 +242,7 @@ Own checks on the views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs three checks on the views, and ``make tests-bad`` shows
-each of them failing on a damaged copy. On the views built from run @RUN@'s final
+each of them failing on a damaged copy. On the views built from run R16's final
 database ``check-feed`` and ``check-ports`` pass, with 54 VDD and 48 VSS feed
 points on 9 and 8 lines and 31 ports of 1,010 bits. ``check-ports`` reads the
 late and the early library of every corner, and passed on all six.
@@ -251,9 +254,8 @@ top (``build/handoff_work/check_abstract_top.v``) that instantiates
 ``iseo_dss.v`` and its SPEF. Both read the functional constraints at the
 wrapper's ports, with the clocks, the BUFx4_ASAP7_75t_R drivers, the 5 fF loads
 and the budgets counted from each clock's mean arrival at the block's
-registers. On run @RUN@ it passed at
-every corner, in about 3 minutes a corner, nearly all of it
-the netlist:
+registers. On the final database of run R15 it passed at every corner, in about
+3 minutes a corner, nearly all of it the netlist:
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +272,11 @@ the netlist:
    * - FF
      - 0.51 ps (``rdret_valid``, rising)
      - 0.51 ps (``rec_tdata[111]``, rising)
+
+On run R16 it failed at every corner (5 port edges at SS, 4 at TT, 2 at FF),
+all at ``rec_tvalid``, whose netlist loops through its port buffer, and at
+``rec_tready``, whose path with the netlist runs into the same loop. No other
+port failed.
 
 A top that times the block's netlist inside its own reads its own SPEF first
 and the block's after it with ``read_spef -path u_dss
@@ -325,7 +332,7 @@ Outline and pins
 The die is 252.882 x 169.290 um, wide side north, with the core inset by 1.08 um
 on every side. Pins on the north and south edges are on M5, those on the east
 and west edges on M4. The regions below are fixed by the floorplan, and the
-positions within them are those of the abstract of release 1.0 (run @RUN@).
+positions within them are those of the abstract of run R16.
 Coordinates are in um from the die's south-west corner.
 
 .. list-table::
@@ -379,8 +386,8 @@ Both clocks enter on the west edge near the south-west corner, where the
 controller's clock spine ends. Inside the block the core clock must reach every
 register and macro clock pin within 350 ps with at most 80 ps of skew at the
 slow corner. The clock uncertainty is 27 ps for setup and 8 ps for hold on both
-clocks. The tree of run @RUN@ meets both caps, with @INS@ ps of insertion delay and
-@SKEW@ ps of skew for the core clock at SS on the extracted wires, and @SLEW@ ps of
+clocks. The tree of run R16 meets both caps, with 307.2 ps of insertion delay and
+67.3 ps of skew for the core clock at SS on the extracted wires, and 42.3 ps of
 clock-pin slew at the typical corner (60 ps allowed).
 
 Port delays count from the mean clock arrival at the block's registers, with
@@ -529,9 +536,9 @@ and gives a higher drop.
      - not limited
 
 The sign-off's power check runs the bench's workload at the typical corner and
-gives the block @POWER@ mW in run @RUN@, @MACRO_POWER@ mW of it in the 22 macros.
-Each 256x32 tag bank draws @TAG_MW@ mW from its Liberty view alone, and each
-64x256 macro @WIDE_MW@ mW, to which the limits add 5.0 mW. The static drop
+gives the block 128.7 mW in run R15, 98.7 mW of it in the 22 macros.
+Each 256x32 tag bank draws 3.10 mW from its Liberty view alone, and each
+64x256 macro 3.14 to 3.35 mW, to which the limits add 5.0 mW. The static drop
 budget is 3% of the supply on VDD and 3% on VSS, measured from the feed points
 held at the supply. The drop of the top's own grid up to the feed points adds
 to it. The chip's static drop target is also 3%, so the share left to the top
@@ -544,15 +551,16 @@ has not been agreed.
      - Static drop
      - Worst place
    * - VDD
-     - @VDD_PCT@% (@VDD_MV@ mV)
-     - @VDD_AT@
+     - 1.50% (10.5 mV)
+     - ``clk_tap_2`` at (68.7, 126.6)
    * - VSS
-     - @VSS_PCT@% (@VSS_MV@ mV)
-     - @VSS_AT@
+     - 2.02% (14.1 mV)
+     - ``clk_macro_3`` at (39.8, 117.2)
 
 These figures come from the sign-off's drop check on the final database of run
-@RUN@, with sources only at the feed points (``scripts/power_figures.py`` reads
-them from its results). The drop builds up on M7 between the feed point and the
+R15, with sources only at the feed points (``scripts/power_figures.py`` reads
+them from its results). In run R16 the power and drop checks failed, because
+the netlist's loop at ``rec_tvalid`` stopped the gate-level workload. The drop builds up on M7 between the feed point and the
 nearest M6 row and on M6 between the feed line and the macros. The macros' M5
 straps and cuts take 5 to 7% of it (run record R09).
 
@@ -582,7 +590,7 @@ input of every flip-flop and opens every clock gate, and both clocks then run at
 two stages stay together. Every scan flop has an inverting output, so each chain
 inverts at every stage, and the test patterns must account for it. The chains
 are stitched after placement, leaf by leaf of the clock tree, so their order
-comes with the routed netlist. In run @RUN@ @CHAINS@. In the shift mode both clocks run at
+comes with the routed netlist. In run R16 2 core chains hold 636 flops, 14 core chains hold 635 flops, and the APB chain 393. In the shift mode both clocks run at
 100 MHz, and a full load of the longest chain takes 636 cycles. In the RTL and the synthesized netlist the
 chain outputs are tied low.
 

@@ -180,3 +180,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,105
      - 8,716.1
+   * - `R16 <r16_release_attempt.rst>`_ release attempt
+     - ``53d6ba2``
+     - GDS and hand-off views; sign-off ERROR in the run, FAIL alone on its database
+     - +14.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 59,135
+     - 8,723.9
