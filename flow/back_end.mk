@@ -1,4 +1,4 @@
-.PHONY: scan-stitch cts groute droute eco finish check-clock check-gds
+.PHONY: scan-stitch cts groute droute eco finish check-clock check-gds pin-contacts
 
 KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds
 PYTHON_EXE ?= python3
@@ -24,7 +24,7 @@ $(FLOW_OUT)/droute.inputs: $(FLOW_OUT)/5_2_groute.odb FORCE
 	$(call stamp,flow/droute.tcl $(COMMON) $<,$(shell openroad -version))
 
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/5_3_route.odb FORCE
-	$(call stamp,flow/eco.tcl $(COMMON) $<,$(shell openroad -version))
+	$(call stamp,flow/eco.tcl flow/pin_contacts.tcl $(COMMON) $<,$(shell openroad -version))
 
 $(FLOW_OUT)/finish.inputs: $(FLOW_OUT)/5_4_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/finish_gds.py $(COMMON) $(KIT_GDS) $<,$(shell openroad -version) $(shell klayout -v))
@@ -52,6 +52,11 @@ $(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco.inputs
 # 6_final.odb, .def and .v come with the gds
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/finish.inputs
 	$(call run,finish,PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
+
+# wires that meet a pin away from its access points, a report on the routed database
+pin-contacts: $(FLOW_OUT)/5_3_route.odb
+	$(call run,pin_contacts,$(OPENROAD) scripts/pin_contact_screen.tcl)
+	@tail -n 20 $(REPORTS)/pin_contacts.txt
 
 # own checks
 check-clock: $(FLOW_OUT)/6_final.gds

@@ -213,10 +213,38 @@ utl::info FLW 1003 "eco: [llength $touched] nets to route, $destroyed of them lo
 # ones. Overflow that the guides still show is left to the detailed router.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# The router can stop with DRT-1231 on a pin of a net that kept its wires. In R09 the wire of
-# the first such pin ended on the edge of a router tile, 3 nm from an access point that lay in
-# the next tile. That net then loses its wires too and the route starts again, which costs
-# about 20 minutes at 3 threads. R09 needed three such rounds.
+# untouched nets stranded on a pin
+# The detailed router takes a pin into a repair window when a via or a square-cut wire end of
+# its net lies on the pin inside the window, and stops with DRT-1231 when the window holds none
+# of the pin's access points. The M2 bars of the flops' D, SI and SE pins reach past their last
+# access point into the next gcell, and the routed database holds M2 ends cut on a gcell line
+# there, 3 to 9 nm past the access point. R17's route stopped twice on two of the six such nets
+# of its routed database (R10 three times). Such nets lose their wires before the route, so that
+# the router lays them afresh.
+source flow/pin_contacts.tcl
+lassign [gcell_lines $block] lines_x lines_y
+set access_points [access_point_table $block]
+set track_pitch [track_pitch $block M1]
+set routed_again [dict create]
+foreach net $touched {
+  dict set routed_again $net 1
+}
+set stranded {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routed_again $net]} {
+    continue
+  }
+  if {[llength [stranded_pin_contacts $net $access_points $track_pitch $lines_x $lines_y]]} {
+    odb::dbWire_destroy [$net getWire]
+    lappend stranded $net
+  }
+}
+set touched [concat $touched $stranded]
+utl::info FLW 1009 "eco: [llength $stranded] untouched nets meet a pin away from its access points and are routed again too"
+
+# The router can still stop with DRT-1231 on a pin of a net that kept its wires. That net then
+# loses its wires too and the route starts again, which costs about 20 minutes at 3 threads.
+# R10 needed three such rounds.
 set route_db $flow_out/5_4_eco.unrouted.odb
 set eco_route_attempts 6
 for {set attempt 1} {1} {incr attempt} {
