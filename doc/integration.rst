@@ -61,11 +61,8 @@ sets (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6). The netlists leave
 out the tap and filler cells, which hold no logic. The stack itself is handed
 over as ``flow/stack.tcl`` and its command, ``make stack`` (see `Stack`_).
 
-The figures below come from the final database of run R16, a clean
-``make signoff`` of commit ``53d6ba2``. Release 1.0 has not been made. The
-netlists of run R16 loop at ``rec_tvalid``, whose port buffer drives the port's
-net under the name of the logic's net, and commit ``26e9417`` removes the loop,
-so the views of run R16 must not be handed over.
+The views of release 1.0 come from the final database of run R18, a clean
+``make signoff`` of commit ``6b055e0``, whose sign-off gave SIGNOFF PASS.
 
 Abstract
 ~~~~~~~~
@@ -132,37 +129,41 @@ with the port's net as one capacitance, the pin capacitance of the abstract.
 The top adds its own drive delay there. A clock-to-output table is shifted as a
 whole so that it gives the flat arrival at the 5 fF load of the constraints plus
 the pin's own capacitance, which the top adds to the load. The figures moved as
-follows in the views built from the final database of run R15 (a negative move
+follows in the views built from the final database of run R18 (a negative move
 lowers the figure):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Setup arcs
+     - Setup arcs, other inputs
+     - Setup arcs, reset pins
      - Hold arcs
      - Late clock-to-output arcs
      - Early clock-to-output arcs
    * - SS
-     - 3.5 to 26.6 ps
-     - 8.8 to 26.5 ps
-     - 17.0 to 42.6 ps
-     - -334.6 to -8.3 ps
+     - 8.5 to 33.2 ps
+     - 88.9 to 218.1 ps
+     - 9.8 to 27.3 ps
+     - 15.6 to 40.8 ps
+     - -301.8 to -9.8 ps
    * - TT
-     - 4.7 to 19.4 ps
-     - 4.6 to 19.0 ps
-     - 10.2 to 31.7 ps
-     - -251.1 to -7.9 ps
+     - 8.1 to 24.4 ps
+     - 71.4 to 175.9 ps
+     - 5.0 to 19.6 ps
+     - 9.0 to 30.1 ps
+     - -217.2 to -9.0 ps
    * - FF
-     - 5.0 to 15.9 ps
-     - 2.6 to 15.2 ps
-     - 6.5 to 25.8 ps
-     - -202.5 to -7.0 ps
+     - 7.3 to 19.3 ps
+     - 61.6 to 153.5 ps
+     - 3.3 to 15.8 ps
+     - 6.2 to 24.3 ps
+     - -169.6 to -7.7 ps
 
-The reset pins' setup arcs moved by 61 to 224 ps more, the clock latency that
-the written model counts into them. The early and late clock-to-output arcs are
-furthest apart at ``rec_tvalid``, which is the stream's valid bit ANDed with the
-synchronized core reset. In the views of run R15 they were:
+The reset pins' setup arcs move furthest, since the written model counts the
+clock latency into them. The early and late clock-to-output
+arcs are furthest apart at ``rec_tvalid``, which is the stream's valid bit
+ANDed with the synchronized core reset:
 
 .. list-table::
    :header-rows: 1
@@ -171,16 +172,17 @@ synchronized core reset. In the views of run R15 they were:
      - Late arc, rising
      - Early arc, rising
    * - SS
-     - 751.1 ps
-     - 373.9 ps
+     - 733.6 ps
+     - 391.0 ps
    * - TT
-     - 566.5 ps
-     - 283.7 ps
+     - 548.3 ps
+     - 301.0 ps
    * - FF
-     - 463.1 ps
-     - 234.8 ps
+     - 445.0 ps
+     - 251.1 ps
 
-These are the arcs at the 5 fF load, from the clock pin. The arcs hold for the
+These are the arcs at the 5 fF load plus the pin's own capacitance, from the
+clock pin. The arcs hold for the
 constraints' driver at every input. A top whose drivers give another slew at
 the pins moves the block's first cells in a way that the scalar arcs do not
 follow. The insertion delays on the clock pins are as written, without derates
@@ -216,18 +218,18 @@ shift mode.
      - ``apb_clk`` mean arrival
    * - func
      - SS
-     - 252.1 ps
-     - 123.1 ps
+     - 252.8 ps
+     - 123.0 ps
    * - func
      - TT
-     - 202.6 ps
+     - 203.2 ps
      - 92.5 ps
    * - func
      - FF
-     - 176.9 ps
-     - 76.5 ps
+     - 177.5 ps
+     - 76.6 ps
 
-These are the means of run R16, which its sign-off's port-skew check measured
+These are the means of run R18, which its sign-off's port-skew check measured
 in the same way. The shift mode has the same figures and reference registers at
 every corner.
 
@@ -242,7 +244,7 @@ Own checks on the views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs three checks on the views, and ``make tests-bad`` shows
-each of them failing on a damaged copy. On the views built from run R16's final
+each of them failing on a damaged copy. On the views built from run R18's final
 database ``check-feed`` and ``check-ports`` pass, with 54 VDD and 48 VSS feed
 points on 9 and 8 lines and 31 ports of 1,010 bits. ``check-ports`` reads the
 late and the early library of every corner, and passed on all six.
@@ -254,8 +256,8 @@ top (``build/handoff_work/check_abstract_top.v``) that instantiates
 ``iseo_dss.v`` and its SPEF. Both read the functional constraints at the
 wrapper's ports, with the clocks, the BUFx4_ASAP7_75t_R drivers, the 5 fF loads
 and the budgets counted from each clock's mean arrival at the block's
-registers. On the final database of run R15 it passed at every corner, in about
-3 minutes a corner, nearly all of it the netlist:
+registers. On run R18 it passed at every corner, in about 3 minutes a corner,
+nearly all of it the netlist:
 
 .. list-table::
    :header-rows: 1
@@ -264,19 +266,14 @@ registers. On the final database of run R15 it passed at every corner, in about
      - Worst setup difference
      - Worst hold difference
    * - SS
-     - 1.16 ps (``rdret_data[203]``, rising)
-     - 1.16 ps (``rdreq_tag[0]``, rising)
+     - 1.16 ps (``rdret_data[162]``, rising)
+     - 1.16 ps (``rec_tlast``, rising)
    * - TT
-     - 0.71 ps (``rdret_data[12]``, rising)
-     - 0.71 ps (``rec_tlast``, falling)
+     - 0.71 ps (``rdret_data[110]``, rising)
+     - 0.71 ps (``rec_tdata[158]``, rising)
    * - FF
-     - 0.51 ps (``rdret_valid``, rising)
-     - 0.51 ps (``rec_tdata[111]``, rising)
-
-On run R16 it failed at every corner (5 port edges at SS, 4 at TT, 2 at FF),
-all at ``rec_tvalid``, whose netlist loops through its port buffer, and at
-``rec_tready``, whose path with the netlist runs into the same loop. No other
-port failed.
+     - 0.51 ps (``rdret_data[100]``, rising)
+     - 0.51 ps (``rdreq_addr[8]``, falling)
 
 A top that times the block's netlist inside its own reads its own SPEF first
 and the block's after it with ``read_spef -path u_dss
@@ -332,7 +329,7 @@ Outline and pins
 The die is 252.882 x 169.290 um, wide side north, with the core inset by 1.08 um
 on every side. Pins on the north and south edges are on M5, those on the east
 and west edges on M4. The regions below are fixed by the floorplan, and the
-positions within them are those of the abstract of run R16.
+positions within them are those of the abstract of release 1.0 (run R18).
 Coordinates are in um from the die's south-west corner.
 
 .. list-table::
@@ -386,8 +383,8 @@ Both clocks enter on the west edge near the south-west corner, where the
 controller's clock spine ends. Inside the block the core clock must reach every
 register and macro clock pin within 350 ps with at most 80 ps of skew at the
 slow corner. The clock uncertainty is 27 ps for setup and 8 ps for hold on both
-clocks. The tree of run R16 meets both caps, with 307.2 ps of insertion delay and
-67.3 ps of skew for the core clock at SS on the extracted wires, and 42.3 ps of
+clocks. The tree of run R18 meets both caps, with 308.1 ps of insertion delay and
+67.4 ps of skew for the core clock at SS on the extracted wires, and 45.0 ps of
 clock-pin slew at the typical corner (60 ps allowed).
 
 Port delays count from the mean clock arrival at the block's registers, with
@@ -536,9 +533,9 @@ and gives a higher drop.
      - not limited
 
 The sign-off's power check runs the bench's workload at the typical corner and
-gives the block 128.7 mW in run R15, 98.7 mW of it in the 22 macros.
+gives the block 128.7 mW in run R18, 98.7 mW of it in the 22 macros.
 Each 256x32 tag bank draws 3.10 mW from its Liberty view alone, and each
-64x256 macro 3.14 to 3.35 mW, to which the limits add 5.0 mW. The static drop
+64x256 macro 3.14 to 3.34 mW, to which the limits add 5.0 mW. The static drop
 budget is 3% of the supply on VDD and 3% on VSS, measured from the feed points
 held at the supply. The drop of the top's own grid up to the feed points adds
 to it. The chip's static drop target is also 3%, so the share left to the top
@@ -551,16 +548,15 @@ has not been agreed.
      - Static drop
      - Worst place
    * - VDD
-     - 1.50% (10.5 mV)
+     - 1.53% (10.7 mV)
      - ``clk_tap_2`` at (68.7, 126.6)
    * - VSS
-     - 2.02% (14.1 mV)
-     - ``clk_macro_3`` at (39.8, 117.2)
+     - 2.07% (14.5 mV)
+     - ``clk_branch_2_0`` at (19.8, 117.2)
 
 These figures come from the sign-off's drop check on the final database of run
-R15, with sources only at the feed points (``scripts/power_figures.py`` reads
-them from its results). In run R16 the power and drop checks failed, because
-the netlist's loop at ``rec_tvalid`` stopped the gate-level workload. The drop builds up on M7 between the feed point and the
+R18, with sources only at the feed points (``scripts/power_figures.py`` reads
+them from its results). The drop builds up on M7 between the feed point and the
 nearest M6 row and on M6 between the feed line and the macros. The macros' M5
 straps and cuts take 5 to 7% of it (run record R09).
 
@@ -590,7 +586,7 @@ input of every flip-flop and opens every clock gate, and both clocks then run at
 two stages stay together. Every scan flop has an inverting output, so each chain
 inverts at every stage, and the test patterns must account for it. The chains
 are stitched after placement, leaf by leaf of the clock tree, so their order
-comes with the routed netlist. In run R16 2 core chains hold 636 flops, 14 core chains hold 635 flops, and the APB chain 393. In the shift mode both clocks run at
+comes with the routed netlist. In run R18 two core chains hold 636 flops, 14 core chains hold 635 flops, and the APB chain 393. In the shift mode both clocks run at
 100 MHz, and a full load of the longest chain takes 636 cycles. In the RTL and the synthesized netlist the
 chain outputs are tied low.
 

@@ -967,12 +967,12 @@ feed points as the supply's sources for the drop analysis.
      - horizontal
      - a VDD and VSS pair every 5 um, with a pair centred on each row of feed
        points; 0.544 um straps across the tag store, 0.416 um elsewhere
-     - 24.2% of the tracks in run R16 and 24.2% in the grid trial R09 (21.9% in R08
+     - 24.2% of the tracks in run R18 and 24.2% in the grid trial R09 (21.9% in R08
        with 0.416 um straps throughout)
    * - M7
      - vertical
      - three 0.544 um straps 0.704 um apart, centred on each feed line
-     - 14.4% of the tracks in run R16, as in runs R04, R08 and R13
+     - 14.4% of the tracks in run R18, as in runs R04, R08 and R13
 
 Strap widths are taken from the width table of the technology LEF (0.032, 0.16,
 0.288, 0.416 and 0.544 um on M6 and M7). The DRC deck caps both layers at 0.64
@@ -995,9 +995,9 @@ drop built up on M7 between the feed point and the nearest M6 row, and on M6
 between the feed line and the macro's M5 straps. VSS was worse because banks 0
 and 2 lie west of the first VSS line and draw their current across M6 from one
 side. The M6 pairs now sit on the rows of feed points, and the pairs across the
-tag store are 0.544 um wide (run record R09). In run R15 the sign-off's drop
+tag store are 0.544 um wide (run record R09). In run R18 the sign-off's drop
 check, at 128.7 mW in the workload with 98.7 mW in the macros, gave
-1.50% on VDD and 2.02% on VSS.
+1.53% on VDD and 2.07% on VSS.
 
 Clocks and clock tree
 ---------------------

@@ -190,3 +190,23 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,135
      - 8,723.9
+   * - `R17 <r17_release_candidate.rst>`_ two clean clones
+     - ``f376d37``
+     - sign-off, SIGNOFF PASS; ECO route in three rounds, identical in both clones
+     - +16.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 59,131
+     - 8,723.5
+   * - `R18 <r18_release.rst>`_ release 1.0
+     - ``6b055e0``
+     - sign-off, SIGNOFF PASS and release bars SIGNOFF PASS; ECO route in one round
+     - +16.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 59,131
+     - 8,723.5

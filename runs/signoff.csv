@@ -2,15 +2,16 @@ name,figure,value
 iseo_dss,bench_line_rate_pct,50
 iseo_dss,bench_scan_cycles,256
 iseo_dss,bench_stream_busy_pct,100
-iseo_dss,cell_area_um2,8723.87
+iseo_dss,cell_area_um2,8723.46
 iseo_dss,core_area_um2,41903.2
 iseo_dss,die_area_um2,42810.4
 iseo_dss,excepted_endpoints,712
 iseo_dss,exceptions,8
-iseo_dss,hold_slack_ns,0.00829
+iseo_dss,hold_slack_ns,0.007771
 iseo_dss,max_delays_ns,0.909
 iseo_dss,period_ns,0.909
-iseo_dss,setup_slack_ns,0.014742
+iseo_dss,power_mw,128.653
+iseo_dss,setup_slack_ns,0.016256
 iseo_dss,synth_cells,56457
 iseo_dss,timed_endpoints,49010
-iseo_dss,wire_length_um,495087
+iseo_dss,wire_length_um,495093
