@@ -1,17 +1,6 @@
 set repository [file dirname [file dirname [file normalize [info script]]]]
-
-proc environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {text} {
-  puts "FAIL $text"
-  puts "check_abstract: fail"
-  exit 1
-}
+set script_name [file rootname [file tail [info script]]]
+source $repository/scripts/script_setup.tcl
 
 # agreement asked of every port's slack, in ps
 set tolerance 5.0

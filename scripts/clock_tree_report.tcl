@@ -1,17 +1,6 @@
 set repository [file dirname [file dirname [file normalize [info script]]]]
-
-proc environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {text} {
-  puts "FAIL $text"
-  puts "clock_tree_report: fail"
-  exit 1
-}
+set script_name [file rootname [file tail [info script]]]
+source $repository/scripts/script_setup.tcl
 
 # the specification's limits, at the slow corner
 set insertion_limit 350.0

@@ -1,17 +1,6 @@
 set repository [file dirname [file dirname [file normalize [info script]]]]
-
-proc environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {text} {
-  puts "FAIL $text"
-  puts "pin_contact_screen: fail"
-  exit 1
-}
+set script_name [file rootname [file tail [info script]]]
+source $repository/scripts/script_setup.tcl
 
 set flow_out [environment FLOW_OUT build/flow]
 set database [environment PIN_CONTACT_DB $flow_out/5_3_route.odb]
