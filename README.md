@@ -25,7 +25,9 @@ minutes, every own check passed, and the sign-off gave SIGNOFF PASS with 28
 checks passing. The release sign-off that followed on the same database gave SIGNOFF PASS with
 29 checks passing. The run took 150 minutes in all.
 `runs/` holds its record, and `runs/signoff.csv` the figures recorded by its
-sign-off. An earlier version of this file named commit `0c83852` as release
+sign-off. The commits after `6b055e0` change only documents, the ignore list
+and the setup code shared by three own scripts, which give the same results on
+R18's databases. An earlier version of this file named commit `0c83852` as release
 1.0. That commit's own clean run ended SIGNOFF FAIL, so the statement is
 withdrawn.
 
