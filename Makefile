@@ -127,6 +127,7 @@ model:
 include flow/back_end.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 # every own check runs, and sign-off after them, whatever the earlier ones gave;
 # RECORD=--record renews runs/signoff.csv, which is then committed. RELEASE=--release adds a
