@@ -260,3 +260,64 @@ specification.
        from cycle r+3.
      - bench run ``+test=returns,slow_read`` (one read returned at 200 cycles
        among short ones, out of order)
+
+Review of the release 1.1 change
+--------------------------------
+
+The release 1.1 change, a byte count in the end-of-round record added as an ECO
+on release 1.0's routed database, was reviewed in the same way together with its
+ECO method. The review read the interface, the plan, the RTL that the change
+touches, release 1.0's ECO stage and the sign-off's frozen check. The count held
+in every case worked (8-lane lines, round order, back-to-back rounds, dropped
+returns, the largest count within 21 bits), with the sum kept where records are
+loaded into the record register. Three faults in the method were shown, and the
+plan's section Release 1.1 carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Release 1.0 ends at +7.8 ps of hold at FF, below the 8 ps hold margin of
+       its ECO stage, so that stage run again repairs hold and design rules over
+       the whole block (in run R18 it added 5 hold buffers, and its pin-contact
+       screen routed 6 untouched nets again). Hold buffers on the new scan links
+       and the new flops' clock, scan-enable and scan-input nets exist only in
+       layout. Ceilings taken from a netlist comparison alone are then exceeded,
+       and ``iseo_dss_eco1`` fails its own goals.
+     - high
+     - Repair is confined to paths through new or rewired pins. The ceilings
+       are the netlist difference plus an allowance for work that exists only
+       in layout (scan-link hold buffers, the new flops' clock and scan nets,
+       nets that the pin-contact screen reroutes), derived before the first
+       ECO run.
+     - ECO plan record R19 in runs/; the frozen figures against the ECO's own
+       goals in the release run
+   * - ECO-2
+     - A start cell upsized by repair changes its footprint, for example a
+       BUFx2 on the header select raised to BUFx4 for its 21 new loads. A
+       legalizer that locks only the start cells of unchanged footprint shifts
+       that cell or a neighbour in the filled database, so ``cells_moved`` is 1
+       or more and the frozen placement fails.
+     - high
+     - Start cells change only by swaps of the same footprint (threshold
+       voltage) and stay locked during legalization. Fill is removed only where
+       new cells go, and new cells are sized freely.
+     - frozen ``placement`` and ``cells_moved`` in the release run
+   * - ECO-3
+     - The 21 new flops on one nearby leaf exceed a leaf's load (up to 20
+       registers on a BUFx12 leaf), which raises the clock-pin slew and that
+       leaf's arrival against 12.6 ps of skew headroom (67.4 ps of 80 ps in run
+       R18). The nearest leaves are
+       clones of the record register's clock gate, which would gate the
+       free-running ``round_bytes``.
+     - medium
+     - The new flops go on ungated ``core_clk`` leaves with room, at most 20
+       registers a leaf, spread over several leaves as needed.
+     - clock tree report and the sign-off's clock checks on the ECO database;
+       the sign-off's bench on the ECO's gate-level netlist

@@ -8,7 +8,9 @@ lines of 64 bytes held outside the block. A line address is 14 bits wide, with t
 function in bits 13:8 and the line in bits 7:0.
 
 This document gives everything that can be seen at the ports and registers of the
-level ``iseo_dss``. The internal organisation is described in the plan.
+level ``iseo_dss`` in release 1.1. Release 1.0 differs only in the byte count of
+the end-of-round record (see `End-of-round record`_). The internal organisation is
+described in the plan.
 
 Clocks and resets
 -----------------
@@ -400,14 +402,29 @@ Each round ends with an 8-byte record of type 2. Its fields within bits 63:16:
 
    * - Bits
      - Field
+     - Sent from
    * - 31:16
      - number of line records sent in the round
+     - release 1.0
    * - 39:32
      - round number, counted from 1 after a core reset, modulo 256
+     - release 1.0
    * - 40
      - a return with an unknown tag was dropped during the round
-   * - 63:41
+     - release 1.0
+   * - 61:41
+     - number of bytes of the round's line records, each counted as its header
+       and payload (8 + payload bytes), with the end-of-round record itself
+       excluded
+     - release 1.1
+   * - 63:62
      - 0
+     - release 1.0
+
+Release 1.0 sends 0 in bits 63:41. A round without line records has a byte count
+of 0, and the largest count is 1,179,648 (16,384 line records of 72 bytes). A
+round aborted by a core reset sends no end-of-round record, and the next round
+counts its bytes from 0.
 
 The beat that carries its last byte has ``rec_tlast`` set. A round that selects no
 line consists of its end-of-round record alone.

@@ -6,7 +6,9 @@ which context lines of the 64 SR-IOV functions have been written and streams the
 changed lines to the migration DMA as compressed records. It is one flat level,
 ``iseo_dss``, on ASAP7 with the seven-metal stack (M1 to M7), clocked at 1.1
 GHz. What is seen at its ports is specified in the Iseo-DSS interface document,
-which this plan does not contradict.
+which this plan does not contradict. The plan describes release 1.1, which adds
+a byte count to the end-of-round record of release 1.0 as an ECO on release
+1.0's routed database (see `Release 1.1`_).
 
 Units
 -----
@@ -683,7 +685,54 @@ the record register. A line enters every second cycle.
 
 The record register's shift joins the two 32-byte chunks, so the network has
 four levels at both lane counts. An end-of-round record has its payload length
-forced to zero and its header built from the fields latched at ``eor_valid``.
+forced to zero and its header built from the fields latched at ``eor_valid`` and
+the round's byte count.
+
+Round byte count
+~~~~~~~~~~~~~~~~
+
+The byte count in bits 61:41 of the end-of-round header is summed in
+``round_bytes``, a 21-bit register of the compressor beside the record register.
+It is updated where records are loaded into the record register (``join_load``),
+which every line record passes exactly once with its length already known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition, highest priority first
+     - ``round_bytes`` after the edge
+   * - core reset
+     - 0
+   * - the end-of-round record is loaded (``join_load`` with the end flag
+       ``octet_end``)
+     - 0
+   * - a line record is loaded (``join_load``)
+     - ``round_bytes`` + ``length`` (8 + payload bytes, 8 to 72)
+   * - otherwise
+     - unchanged
+
+The end-of-round header takes ``round_bytes`` as it stands in the cycle of its
+load, and the edge that loads it clears the register. The record's own 8 bytes
+are therefore never added, and the next round starts from 0 even when its first
+line record follows in the next cycle. A core reset clears the sum of an aborted
+round. Its 21 bits hold the largest count that the Iseo-DSS interface gives for
+a round.
+
+The count cannot be latched with the other end-of-round fields at ``eor_valid``,
+because lines accepted up to that cycle may still be in staging or in the
+compressor then. The end-of-round record enters the compressor only after every
+one of those lines has left staging (see `Staging`_), and every stage moves on
+the same advance, in order. The end-of-round record thus reaches the record
+register behind every line record of its round, and the sum is complete in the
+cycle in which its header is formed.
+
+``round_bytes`` is clocked by the free-running core clock and not through the
+record register's gate ``u_record_gate``. That gate opens only at a load, and no
+load happens during a core reset, so a register behind it would miss its
+synchronous reset.
+
+Release 1.0 has no ``round_bytes``, and its end-of-round header has 0 in bits
+63:41.
 
 Framer
 ------
@@ -1188,3 +1237,92 @@ trees that the clock-tree stage builds: groups of up to 24 loads within 30 um
 under a BUFx4f, joined by BUFx8 with a fanout of 6, and repaired with a 40%
 slew margin on estimated M2 wires. Constant nets from a tie cell get a tie cell
 beside each group of loads instead.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 (commit ``6b055e0``) with the round byte count added
+as a functional ECO on release 1.0's final routed database. The cells of that
+database are called start cells below. Release 1.0's RTL, testbench, constraints
+and flow scripts are kept as they are, and make still builds and signs off its
+database. The RTL and bench changes are patches in ``eco/``, which
+``make eco1-sources`` applies to a copy of the sources under
+``build/eco1/src``. Release 1.1 is signed off as its own level,
+``iseo_dss_eco1``, with release 1.0's limits, and the sign-off's frozen check
+holds it to release 1.0's ports, pins, pin order, outline and start cell
+placement.
+
+Netlist difference
+~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with release 1.0's synthesis script, and
+``flow/eco1_diff.py`` compares that netlist with release 1.0's. Registers are
+matched by name, and the next state of each matched register is compared by
+4,096 random evaluations of its cone in both netlists. The cones of the changed
+inputs are cut at register outputs and at named nets that release 1.0's database
+still has, so that the new logic connects to existing drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - In the ECO
+   * - registers added (``round_bytes``)
+     - 21
+     - new scan flops
+   * - register inputs changed (``record_data[61:41]`` of the record register)
+     - 21
+     - rewired to the new logic
+   * - combinational cells in the cones of the added and changed inputs
+     - 177
+     - new cells
+   * - other register inputs of the compressor that differ only in structure
+     - 564
+     - kept as in release 1.0
+
+The 564 inputs keep release 1.0's logic. The sign-off's equivalence check, which
+compares the ECO's netlist with the patched copy's, proves them. The ECO's
+ceilings on cells added, removed and resized and on nets rerouted are the
+difference above plus an allowance for work that exists only in layout: hold
+buffers on the new scan links, the new flops' clock, scan-enable and scan-input
+nets, and nets that the pin-contact screen reroutes. Both are derived in run
+record R19, before the first ECO run.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco1.tcl`` applies the difference to release 1.0's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - new cells
+     - placed first at the mean position of the pins that each connects
+   * - scan
+     - each new register is a scan flop that joins the chain of the nearest
+       flop, directly behind it, and takes that flop's scan-enable net
+   * - clock
+     - clock pins of new registers go on the nearest ungated ``core_clk`` leaves
+       with room. A leaf takes at most as many registers as the fullest ungated
+       leaf of release 1.0 (20). The clones of ``u_record_gate`` nearby are not
+       used, because ``round_bytes`` is free-running.
+   * - repair
+     - only paths through new or rewired pins. Start cells and untouched nets
+       are held, setup is repaired by sizing and threshold voltage of new cells,
+       and hold by delay cells on new nets.
+   * - legalization
+     - new cells only, with every start cell locked. Fill is removed only under
+       new cells.
+   * - route
+     - touched nets, and any net that the pin-contact screen names
+   * - finish
+     - release 1.0's own finish step: fill, GDS, DEF and netlist
+
+Release 1.0's ECO stage is not run on this database. That stage repairs slew,
+capacitance, setup and hold over the whole block whenever timing lies within its
+margins, and release 1.0 ends at +7.8 ps of hold at FF, below its 8 ps hold
+margin. It would therefore add cells outside the change and exceed the ceilings
+(Iseo-DSS design review, row ECO-1).
