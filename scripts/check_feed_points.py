@@ -55,8 +55,26 @@ if set(pins) != set(OFFSETS):
     fail(f"supply pins of the abstract are {sorted(pins)}, where {sorted(OFFSETS)} are expected")
 
 # the configuration's feed points, which scripts/feed_points.py gives for this outline
-with open(config_path, "rb") as handle:
-    sources = tomllib.load(handle).get("power", {}).get("sources", {})
+# Included files add up, so the sources may stand in any of them, but only once.
+def power_sources(path, seen):
+    if path in seen:
+        fail(f"{path} includes itself")
+    if not os.path.isfile(path):
+        fail(f"input: {path} is missing")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for net, points in power_sources(os.path.join(ROOT, name), seen | {path}).items():
+            if net in sources:
+                fail(f"power.sources.{net} is given twice in {config_path} and its included files")
+            sources[net] = points
+    return sources
+
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sources = power_sources(os.path.abspath(config_path), frozenset())
 expected = feed_points(width, height)
 for net, points in expected.items():
     listed = sources.get(net)
