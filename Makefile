@@ -9,6 +9,10 @@ THREADS ?= 4
 LANES ?= 8
 export FLOW_OUT PLATFORM_OUT THREADS LANES
 
+# the level's sources and sign-off configuration; the ECO level names its own
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/iseo_dss.toml
+
 LOGS := $(FLOW_OUT)/logs
 REPORTS := $(FLOW_OUT)/reports
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -114,9 +118,15 @@ mutants:
 ci-signoff:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
-check-floorplan: $(FLOW_OUT)/4_place.odb
+# the ECO level checks its final database against release 1.0's floorplan
+PLACED_DB ?= $(FLOW_OUT)/4_place.odb
+FLOORPLAN_DB ?= $(FLOW_OUT)/2_floorplan.odb
+FLOORPLAN_ROUTED ?=
+
+check-floorplan: $(PLACED_DB)
 	@mkdir -p $(LOGS)
-	$(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -n 40 $(LOGS)/check_floorplan.log; exit 1; }
+	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -n 40 $(LOGS)/check_floorplan.log; exit 1; }
 
 ci: ci-signoff early check-floorplan
 

@@ -36,8 +36,8 @@ check-count: $(FLOW_OUT)/6_final.gds
 
 # four-state Icarus run of the rtl
 check-xcheck:
-	bash scripts/xcheck.sh
+	DESIGN_JSON=$(DESIGN_JSON) XCHECK_OUT=$(BUILD)/xcheck bash scripts/xcheck.sh
 
 # power-on of the core from random register and memory contents
 check-starts:
-	bash scripts/reset_starts.sh 60
+	DESIGN_JSON=$(DESIGN_JSON) STARTS_OUT=$(BUILD)/reset_starts bash scripts/reset_starts.sh 60

@@ -64,13 +64,13 @@ $(HANDOFF)/sdc/iseo_dss_%.sdc: $(HANDOFF_WORK)/arrival_%.txt flow/handoff_sdc.tc
 
 # own checks on the views
 check-feed: $(HANDOFF)/iseo_dss.lef $(HANDOFF)/iseo_dss.gds
-	$(PYTHON_EXE) scripts/check_feed_points.py $^ signoff/iseo_dss.toml $(KIT)/KLayout/asap7.lyt
+	$(PYTHON_EXE) scripts/check_feed_points.py $^ $(SIGNOFF_CONFIG) $(KIT)/KLayout/asap7.lyt
 
 check-ports: $(HANDOFF)/iseo_dss.lef $(HANDOFF)/iseo_dss.v $(HANDOFF)/iseo_dss_pg.v $(HANDOFF_LIBS)
 	@for lib in $(HANDOFF_LIBS); do \
 	  echo "Liberty $$(basename $$lib)"; \
 	  $(PYTHON_EXE) scripts/check_ports.py $(HANDOFF)/iseo_dss.lef $$lib \
-	    $(HANDOFF)/iseo_dss.v $(HANDOFF)/iseo_dss_pg.v design.json || exit 1; \
+	    $(HANDOFF)/iseo_dss.v $(HANDOFF)/iseo_dss_pg.v $(DESIGN_JSON) || exit 1; \
 	done
 
 # a wrapper top timed with the abstract and with the netlist, each corner and view a session
@@ -79,7 +79,8 @@ check-abstract: $(HANDOFF)/iseo_dss.v $(HANDOFF_LIBS) \
 	@mkdir -p $(HANDOFF_WORK)
 	@failed=""; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF=$(HANDOFF) ABSTRACT_CORNER=$$corner ABSTRACT_REPORT=$(HANDOFF_WORK)/check_abstract_$$corner.txt \
+	  HANDOFF=$(HANDOFF) ABSTRACT_CORNER=$$corner ABSTRACT_WORK=$(HANDOFF_WORK) \
+	    ABSTRACT_ARRIVAL=$(HANDOFF_WORK)/arrival_func_$$corner.txt ABSTRACT_REPORT=$(HANDOFF_WORK)/check_abstract_$$corner.txt \
 	    sta -no_init -no_splash -exit -threads $(THREADS) scripts/check_abstract.tcl > $(HANDOFF_WORK)/check_abstract_$$corner.log 2>&1 || \
 	    failed="$$failed $$corner"; \
 	  grep "^FAIL\|worst difference\|timed in\|^check_abstract" $(HANDOFF_WORK)/check_abstract_$$corner.log | head -n 12; \

@@ -12,7 +12,7 @@ set late_liberty [environment ABSTRACT_LIB $handoff/lib/iseo_dss_$corner.lib]
 set early_liberty [environment ABSTRACT_MIN_LIB $handoff/lib/iseo_dss_${corner}_min.lib]
 set netlist [environment ABSTRACT_NETLIST $handoff/iseo_dss.v]
 set spef [environment ABSTRACT_SPEF $handoff/spef/iseo_dss_$corner.spef]
-set arrival [environment ABSTRACT_ARRIVAL build/handoff_work/arrival_func_$corner.txt]
+set arrival [environment ABSTRACT_ARRIVAL $work/arrival_func_$corner.txt]
 set report_path [environment ABSTRACT_REPORT $work/check_abstract_$corner.txt]
 foreach path [list $late_liberty $early_liberty $netlist $spef $arrival] {
   if {![file readable $path]} {

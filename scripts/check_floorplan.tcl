@@ -295,6 +295,12 @@ foreach inst [$block getInsts] {
 }
 
 # pin channels keep room for hold buffers, about five of the smallest buffer on every macro input
+# A routed database has its hold buffers and fill in the channels, so with FLOORPLAN_ROUTED=1
+# (the ECO level's final database) that room is not judged.
+if {[environment FLOORPLAN_ROUTED 0]} {
+  puts "check_floorplan: routed database, room for hold buffers not judged"
+  set channels {}
+}
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set hold_area [expr {[microns [$hold_master getWidth]] * [microns [$hold_master getHeight]]}]
 set tightest ""

@@ -122,8 +122,9 @@ def rtl_ports(design_path):
     script = (f"read_liberty -lib {' '.join(views)}; "
               f"read_slang --top {top} -G LANES={lanes} --ignore-assertions {' '.join(design['files'])}; "
               f"portlist {top}")
+    # design.json names its files from the project's root, the ECO's patched copy too
     run = subprocess.run(["yosys", "-p", script], capture_output=True, text=True,
-                         cwd=os.path.dirname(os.path.abspath(design_path)))
+                         cwd=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     if run.returncode:
         fail(f"yosys could not read the RTL: {(run.stdout + run.stderr).strip().splitlines()[-1:]}")
     ports = {}

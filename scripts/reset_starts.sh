@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: scripts/reset_starts.sh [number of start states] [directory of files that replace the RTL files of the same name]
+# DESIGN_JSON names another design file, whose folder holds its tb/models, and STARTS_OUT another work folder
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -21,7 +22,8 @@ if [ ! -f "$cells" ]; then
   exit 1
 fi
 
-bench=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+design=${DESIGN_JSON:-design.json}
+bench=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 files=$(sh scripts/rtl_files.sh "$replace")
 
 # The bench's largest generated file takes about nine minutes to compile at -O1, so the
@@ -29,7 +31,7 @@ files=$(sh scripts/rtl_files.sh "$replace")
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
      --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j "${THREADS:-4}" -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
      --Mdir "$out/obj" --top-module iseo_dss_tb -o bench \
-     "$cells" tb/models/*.sv $files $bench > "$out/build.log" 2>&1; then
+     "$cells" "$(dirname "$design")"/tb/models/*.sv $files $bench > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "STARTS FAIL: verilator could not build the bench"
   exit 1

@@ -1,10 +1,12 @@
 #!/bin/sh
 # usage: scripts/rtl_files.sh [directory of files that replace the RTL files of the same name]
+# DESIGN_JSON names another design file, such as the ECO's patched copy
 set -eu
 cd "$(dirname "$0")/.."
 
 replace=${1:-}
-for file in $(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'); do
+design=${DESIGN_JSON:-design.json}
+for file in $(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"); do
   name=$(basename "$file")
   if [ -n "$replace" ] && [ -f "$replace/$name" ]; then
     file="$replace/$name"

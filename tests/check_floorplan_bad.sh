@@ -71,5 +71,13 @@ expect "^FAIL scan: .* has SE off scan_en" "$work/damaged.log"
 expect "^FAIL outline: die is 253.882 x 169.290 um" "$work/damaged.log"
 expect "^check_floorplan: [0-9]* violations" "$work/damaged.log"
 
+# the same damage, judged as a routed database the way the ECO level is
+if PLACED_DB="$work/damaged.odb" FLOORPLAN_ROUTED=1 openroad -no_init -exit scripts/check_floorplan.tcl > "$work/routed.log" 2>&1; then
+  fail "passed on the damaged database judged as routed"
+fi
+expect "^FAIL tag_store: " "$work/routed.log"
+expect "^FAIL scan: .* has SE off scan_en" "$work/routed.log"
+expect "^FAIL outline: die is 253.882 x 169.290 um" "$work/routed.log"
+
 grep "^FAIL\|^check_floorplan:" "$work/damaged.log"
 echo "check_floorplan_bad: pass"
