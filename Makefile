@@ -72,10 +72,11 @@ $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/3_pdn.odb FORCE
 	$(call stamp,flow/place.tcl $(COMMON) $<,$(shell openroad -version))
 
 # stages
+# the log goes to LOGS unless a third argument names another folder
 define run
-	@mkdir -p $(LOGS)
-	@echo "$(1): log in $(LOGS)/$(1).log"
-	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed"; exit 1; }
+	@mkdir -p $(or $(3),$(LOGS))
+	@echo "$(1): log in $(or $(3),$(LOGS))/$(1).log"
+	@$(2) > $(or $(3),$(LOGS))/$(1).log 2>&1 || { tail -n 40 $(or $(3),$(LOGS))/$(1).log; echo "$(1) failed"; exit 1; }
 	@test $@ -nt $< || { echo "$(1) wrote no $@"; exit 1; }
 endef
 
@@ -137,7 +138,6 @@ model:
 include flow/back_end.mk
 include flow/checks.mk
 include flow/handoff.mk
-include flow/eco1.mk
 
 # every own check runs, and sign-off after them, whatever the earlier ones gave;
 # RECORD=--record renews runs/signoff.csv, which is then committed. RELEASE=--release adds a
@@ -147,7 +147,18 @@ RECORD ?=
 RELEASE ?=
 OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-starts check-feed check-ports check-abstract
 
+include flow/eco1.mk
+
+.PHONY: signoff-iseo_dss
+
+# Release 1.0's checks and sign-off run beside the ECO level's chain, which needs only release
+# 1.0's synthesis and final database. Each side runs to its end, so that every failure is
+# reported, and the make fails if either side failed. Release 1.0's database is given as old
+# there, since it is made above and two makes must not rewrite its stamps at once.
 signoff: finish
+	@$(MAKE) --no-print-directory -k -j 2 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff THREADS=$(THREADS)
+
+signoff-iseo_dss: finish
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
@@ -156,7 +167,7 @@ signoff: finish
 	if [ -n "$(RELEASE)" ]; then \
 	  $(SIGNOFF) $(RELEASE) --out $(SIGNOFF_OUT)/release || failed="$$failed release"; \
 	fi; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "iseo_dss failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT)
