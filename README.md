@@ -136,7 +136,9 @@ It runs `signoff run signoff/iseo_dss.toml --only lock,design,bench,mutants,cove
 beside the flow through placement, then the four-state Icarus run, the
 power-on run from 60 random start states, each with its run on a damaged RTL
 copy, the early sign-off on the placed database, the floorplan
-check and that check's run on a damaged database. Its last line is `N passed, N failed`.
+check and that check's run on a damaged database. The same sign-off checks and
+the four-state run on the ECO's patched copy (`signoff/iseo_dss_eco1.toml`) run
+beside those later steps. Its last line is `N passed, N failed`.
 
 Single steps:
 
@@ -154,11 +156,25 @@ Single steps:
     make pin-contacts       # wires that meet a pin in a gcell without its access points, on the routed database
     make finish             # fill, GDS, DEF and netlist
     make handoff            # hand-off views in build/handoff: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
-    make signoff            # to GDS, every own check, the hand-off views and the whole sign-off (91 minutes at 8 threads to the views and 29 for the sign-off in run R18)
+    make signoff            # to GDS, every own check, the hand-off views and the whole sign-off (91 minutes at 8 threads to the views and 29 for the sign-off in run R18), then the same for the ECO level beside release 1.0's checks
     make tests-bad          # each own check on a bad input
+    make eco1-sources       # release 1.0's design.json, rtl/ and tb/ with the patches in eco/, in build/eco1/src
+    make eco1-synth         # synthesis of the patched copy with the release's synthesis script
+    make eco1               # the ECO stage on release 1.0's final database
+    make eco1-finish        # fill, GDS, DEF and netlist of release 1.1
+    make eco1-handoff       # hand-off views of release 1.1 in build/eco1/handoff
+    make eco1-check-scan    # one own check on the ECO level, named as for release 1.0
+    make eco1-checks        # every own check on the ECO level
+    make eco1-bench         # lock, design and bench checks of the sign-off on the patched copy
+    make eco1-ci-signoff    # CI's sign-off checks on the patched copy
+    make eco1-signoff       # the ECO level's views, own checks and sign-off
 
 `make signoff RECORD=--record` also renews `runs/signoff.csv`, and
-`RELEASE=--release` applies the sign-off's release bars. Each stage is redone
+`RELEASE=--release` applies the sign-off's release bars. Both levels record
+into that file, each under its own name (`iseo_dss` and `iseo_dss_eco1`), and a
+recording run renews only its own level's rows. Release 1.0's sign-off writes to
+`build/signoff/iseo_dss` and `build/signoff/release`, the ECO level's to
+`build/signoff/iseo_dss_eco1` and `build/signoff/release_eco1`. Each stage is redone
 only when the content of its inputs changes. `build/` holds every result and can be
 removed at any time. The hand-off views and what each rests on are described in
 the integration notes.
