@@ -170,6 +170,6 @@ signoff-iseo_dss: finish
 	if [ -n "$$failed" ]; then echo "iseo_dss failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT)
+	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD)
 
 FORCE:
