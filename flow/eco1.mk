@@ -23,7 +23,7 @@ $(ECO_FLOW)/synth.inputs: $(ECO_SRC)/design.json FORCE
 	$(call stamp,flow/synth.tcl flow/config.tcl $(ECO_SRC)/design.json $(ECO_SRC)/rtl/*.sv $(KIT_LIBRARIES),lanes=$(LANES) $(shell yosys -V))
 
 $(ECO_FLOW)/eco.inputs: $(ECO_FLOW)/1_synth.v $(FLOW_OUT)/6_final.gds FORCE
-	$(call stamp,flow/eco1*.tcl flow/pin_contacts.tcl $(COMMON) $(FLOW_OUT)/6_final.odb $(ECO_FLOW)/1_synth.v $(FLOW_OUT)/1_synth.v,$(shell openroad -version))
+	$(call stamp,flow/eco1.tcl flow/eco1_diff.py flow/eco.tcl flow/pin_contacts.tcl $(COMMON) $(FLOW_OUT)/6_final.odb $(ECO_FLOW)/1_synth.v $(FLOW_OUT)/1_synth.v,$(shell openroad -version))
 
 $(ECO_FLOW)/finish.inputs: $(ECO_FLOW)/5_4_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/finish_gds.py $(COMMON) $(KIT_GDS) $<,$(shell openroad -version) $(shell klayout -v))

@@ -16,8 +16,32 @@ gds = "$eco/6_final.gds"
 [frozen]
 start = "$flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# placeholder: the ECO plan names each exception and its reason here
-except = []
+# The AND gates that zeroed header bits 61:41 of the end-of-round record in release 1.0 are
+# left without loads by the new cone and removed (ECO plan, run record R19).
+except = [
+  "u_data.u_compressor._6404_",
+  "u_data.u_compressor._6406_",
+  "u_data.u_compressor._6407_",
+  "u_data.u_compressor._6408_",
+  "u_data.u_compressor._6409_",
+  "u_data.u_compressor._6410_",
+  "u_data.u_compressor._6411_",
+  "u_data.u_compressor._6412_",
+  "u_data.u_compressor._6413_",
+  "u_data.u_compressor._6414_",
+  "u_data.u_compressor._6415_",
+  "u_data.u_compressor._6417_",
+  "u_data.u_compressor._6418_",
+  "u_data.u_compressor._6419_",
+  "u_data.u_compressor._6420_",
+  "u_data.u_compressor._6421_",
+  "u_data.u_compressor._6422_",
+  "u_data.u_compressor._6423_",
+  "u_data.u_compressor._6424_",
+  "u_data.u_compressor._6425_",
+  "u_data.u_compressor._6426_",
+]
+reason = "release 1.0's gates of header bits 61:41, which the new logic replaces"
 
 # the new flops are scan flops that the ECO stitches into the nearest core chains, so the
 # chains change and no port is added
@@ -32,14 +56,14 @@ reason = "release 1.1's new flops join existing core chains in the ECO stage"
 figure = "cells_moved"
 max = 0
 
-# placeholders of 0 until the ECO plan's ceilings replace them
+# ceilings of the ECO plan (run record R19)
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 327
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 23
 
 [[goal]]
 figure = "cells_resized"
@@ -47,4 +71,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 934
