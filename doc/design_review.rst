@@ -294,8 +294,8 @@ plan's section Release 1.1 carries their fixes.
      - Repair is confined to paths through new or rewired pins. The ceilings
        are the netlist difference plus an allowance for work that exists only
        in layout (scan-link hold buffers, the new flops' clock and scan nets,
-       nets that the pin-contact screen reroutes), derived before the first
-       ECO run.
+       nets that the pin-contact screen reroutes) and the tap buffers that keep
+       new loads off start nets, derived in the ECO plan.
      - ECO plan record R19 in runs/; the frozen figures against the ECO's own
        goals in the release run
    * - ECO-2
@@ -317,7 +317,8 @@ plan's section Release 1.1 carries their fixes.
        clones of the record register's clock gate, which would gate the
        free-running ``round_bytes``.
      - medium
-     - The new flops go on ungated ``core_clk`` leaves with room, at most 20
-       registers a leaf, spread over several leaves as needed.
+     - The new flops go on the nearest ungated ``core_clk`` leaves with room, at
+       most 20 sinks a leaf (the fullest ungated leaf of release 1.0), spread
+       over several leaves as needed.
      - clock tree report and the sign-off's clock checks on the ECO database;
        the sign-off's bench on the ECO's gate-level netlist

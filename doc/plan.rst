@@ -1260,7 +1260,10 @@ The patched copy is synthesized with release 1.0's synthesis script, and
 matched by name, and the next state of each matched register is compared by
 4,096 random evaluations of its cone in both netlists. The cones of the changed
 inputs are cut at register outputs and at named nets that release 1.0's database
-still has, so that the new logic connects to existing drivers.
+still has, so that the new logic reads existing drivers. Each such start net
+feeds the new logic through a buffer of its own at the net's driver, so that it
+gains one input pin and no wire, and the release's paths through it keep their
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -1286,8 +1289,9 @@ compares the ECO's netlist with the patched copy's, proves them. The ECO's
 ceilings on cells added, removed and resized and on nets rerouted are the
 difference above plus an allowance for work that exists only in layout: hold
 buffers on the new scan links, the new flops' clock, scan-enable and scan-input
-nets, and nets that the pin-contact screen reroutes. Both are derived in run
-record R19, before the first ECO run.
+nets, the tap buffers, and nets that the pin-contact screen reroutes. Both are
+derived in run record R19, which also lists the trials on R18's database that
+led to the tap buffers and the SLVT gates.
 
 ECO stage
 ~~~~~~~~~
@@ -1300,19 +1304,26 @@ ECO stage
    * - Step
      - Rule
    * - new cells
-     - placed first at the mean position of the pins that each connects
+     - gates in SLVT, since the accumulator starts from release 1.0's length
+       adder late in the cycle. Tap buffers are placed at the drivers that they
+       tap, other new cells first at the mean position of the pins that each
+       connects
    * - scan
      - each new register is a scan flop that joins the chain of the nearest
-       flop, directly behind it, and takes that flop's scan-enable net
+       flop, directly ahead of it, and takes that flop's scan-enable net. The
+       second stage of a synchronizer is never taken, so it stays behind its
+       first
    * - clock
      - clock pins of new registers go on the nearest ungated ``core_clk`` leaves
-       with room. A leaf takes at most as many registers as the fullest ungated
-       leaf of release 1.0 (20). The clones of ``u_record_gate`` nearby are not
+       with room. A leaf takes at most as many sinks as the fullest ungated leaf
+       of release 1.0 (20). The clones of ``u_record_gate`` nearby are not
        used, because ``round_bytes`` is free-running.
    * - repair
      - only paths through new or rewired pins. Start cells and untouched nets
-       are held, setup is repaired by sizing and threshold voltage of new cells,
-       and hold by delay cells on new nets.
+       are held, setup is repaired by sizing and threshold voltage of new cells
+       to 25 ps, and hold by delay cells on new nets to 12 ps. These margins
+       exceed the release's 2 and 8 ps because placement estimates read the new
+       paths better than the routed extraction did.
    * - legalization
      - new cells only, with every start cell locked. Fill is removed only under
        new cells.
