@@ -64,6 +64,36 @@ over as ``flow/stack.tcl`` and its command, ``make stack`` (see `Stack`_).
 The views of release 1.0 come from the final database of run R18, a clean
 ``make signoff`` of commit ``6b055e0``, whose sign-off gave SIGNOFF PASS.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds the round's byte count to the end-of-round record (Iseo-DSS
+interface, End-of-round record) as an ECO on release 1.0's final database.
+``make eco1-handoff`` (or ``make signoff``) writes its views into
+``build/eco1/handoff/`` by the same rules and with the same names. For the top,
+the change is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - ``iseo_dss.lef``
+     - @LEF_SAME@
+   * - ``lib/*.lib``
+     - the same cell, pins and arcs; no arc moved by more than @LIB_WORST@
+   * - ``iseo_dss.v``, ``iseo_dss_pg.v``
+     - @NETLIST_CHANGE@
+   * - ``iseo_dss.gds``, ``spef/*.spef``
+     - the new cells and their wires inside the block
+   * - ``sdc/*.sdc``
+     - the same constraints, with the clock arrivals of release 1.1's tree
+       (@ARRIVAL_CHANGE@)
+
+No port, pin, supply pin, obstruction or constraint changes, so a top built on
+release 1.0's views takes release 1.1's without a change of its own. The figures
+come from run R20, a clean ``make signoff`` of commit ``@RELEASE_COMMIT@``.
+
 Abstract
 ~~~~~~~~
 

@@ -8,6 +8,8 @@ import klayout.lay as lay
 
 placed = sys.argv[1] if len(sys.argv) > 1 else "build/flow/4_place.odb"
 picture = sys.argv[2] if len(sys.argv) > 2 else "doc/figures/placed.png"
+# with a start database, the cells that it lacks are drawn in orange
+start = sys.argv[3] if len(sys.argv) > 3 else None
 width = 600
 platform = os.environ.get("PLATFORM_OUT", "build/platform")
 
@@ -19,6 +21,31 @@ script = os.path.join(work, "write_def.tcl")
 with open(script, "w") as handle:
     handle.write(f"read_db {placed}\nwrite_def {def_path}\n")
 subprocess.run(["openroad", "-no_init", "-exit", script], check=True, stdout=subprocess.DEVNULL)
+
+new_boxes = []
+if start:
+    names_path = os.path.join(work, "start_names.txt")
+    boxes_path = os.path.join(work, "new_boxes.txt")
+    with open(script, "w") as handle:
+        handle.write(f"read_db {start}\nset channel [open {names_path} w]\n"
+                     "foreach inst [[ord::get_db_block] getInsts] { puts $channel [$inst getName] }\n"
+                     "close $channel\n")
+    subprocess.run(["openroad", "-no_init", "-exit", script], check=True, stdout=subprocess.DEVNULL)
+    with open(script, "w") as handle:
+        handle.write(f"read_db {placed}\nset names {{}}\nset channel [open {names_path} r]\n"
+                     "while {[gets $channel line] >= 0} { dict set names $line 1 }\nclose $channel\n"
+                     f"set channel [open {boxes_path} w]\n"
+                     "foreach inst [[ord::get_db_block] getInsts] {\n"
+                     "  if {![dict exists $names [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {\n"
+                     "    set box [$inst getBBox]\n"
+                     "    set units [[ord::get_db_block] getDbUnitsPerMicron]\n"
+                     "    puts $channel [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $units}}]\n"
+                     "  }\n}\nclose $channel\n")
+    subprocess.run(["openroad", "-no_init", "-exit", script], check=True, stdout=subprocess.DEVNULL)
+    with open(boxes_path) as handle:
+        new_boxes = [[float(value) for value in line.split()] for line in handle if line.strip()]
+    if not new_boxes:
+        sys.exit(f"layout_picture: {placed} has no cell that {start} lacks")
 
 lef_files = sorted(glob.glob(os.path.join(os.path.abspath(platform), "lef", "*.lef")))
 lef_files.sort(key=lambda path: "tech" not in os.path.basename(path))
@@ -50,12 +77,20 @@ def show(name, colour, pattern, frame=None):
     sys.exit(f"layout_picture: no layer {name} in {def_path}")
 
 
+# new cells as boxes of their own, grown by 1 um to stay visible at the picture's scale
+if new_boxes:
+    new_layer = layout.layer(db.LayerInfo(1000, 0, "NEW"))
+    for x0, y0, x1, y1 in new_boxes:
+        layout.top_cell().shapes(new_layer).insert(db.DBox(x0 - 1, y0 - 1, x1 + 1, y1 + 1))
+
 # cells grey by their rails, macros blue, M7 straps red, north and south ports green
 show("OUTLINE", 0xffffff, 1, 0x606060)
 show("M1.PIN", 0xa0a0a0, 0)
 show("M4.OBS", 0x2850a0, 0)
 show("M7", 0xd03030, 0)
 show("M5.PIN", 0x20a020, 0)
+if new_boxes:
+    show("NEW", 0xff8000, 0)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
