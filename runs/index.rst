@@ -210,3 +210,23 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,131
      - 8,723.5
+   * - `R19 <r19_eco1_plan.rst>`_ release 1.1 ECO plan
+     - ``a5f8731``
+     - netlist difference, ceilings, four ECO trials on R18's database; the last routed with 0 markers
+     - +12.7
+     - 0
+     - +7.8
+     -
+     - 0
+     - 59,355
+     -
+   * - `R20 <r20_release_1_1.rst>`_ release 1.1
+     - ``@R20_COMMIT@``
+     - @R20_STAGE@
+     - @R20_WNS@
+     - 0
+     - @R20_HOLD@
+     - 0
+     - 0
+     - @R20_CELLS@
+     - @R20_AREA@

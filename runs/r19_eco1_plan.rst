@@ -190,3 +190,13 @@ and no fill), 0 resized, 0 moved and 412 nets rerouted for 254 routed. In all
 four trials the 21 new registers joined chain 5 (``scan_core_in[5]``), ahead
 of ``u_data.u_compressor.u_octet.out_data[31]``, and 19 of them went on
 ``clk_leaf_80`` (20 sinks in all) and 2 on ``clk_leaf_87`` (7 sinks).
+
+A fifth trial ran the committed stage through make, ``make eco1-signoff
+THREADS=6`` in a clone of commit ``a5f8731`` whose build folder held a copy of
+R18's. Make redid nothing of release 1.0. The ECO stage gave trial 4's figures,
+every own check passed on the ECO's database and views, and the sign-off of
+``iseo_dss_eco1`` passed 29 checks and failed ``record`` alone, because
+``runs/signoff.csv`` had no row for the level before a recording run. Its
+``frozen`` figures were 245 cells added, 21 removed, 0 resized, 0 moved and 466
+nets rerouted, within the ceilings above, and ``equiv`` proved the ECO's
+netlist against the patched copy's.

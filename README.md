@@ -17,21 +17,39 @@ grey the standard-cell rows.
 
 ## Status
 
-Release 1.0 is commit `6b055e0`, and the design is **signed off**. Run R18
-took a clean checkout of that commit with an empty build folder and an empty
-home folder through `make signoff THREADS=8 RECORD=--record RELEASE=--release`.
-It reached GDS, the hand-off views and the end of its own checks in 91
-minutes, every own check passed, and the sign-off gave SIGNOFF PASS with 28
-checks passing. The release sign-off that followed on the same database gave SIGNOFF PASS with
-29 checks passing. The run took 150 minutes in all.
-`runs/` holds its record, and `runs/signoff.csv` the figures recorded by its
-sign-off. The commits after `6b055e0` change only documents, the ignore list
-and the setup code shared by three own scripts, which give the same results on
-R18's databases. An earlier version of this file named commit `0c83852` as release
-1.0. That commit's own clean run ended SIGNOFF FAIL, so the statement is
-withdrawn.
+Release 1.1 is commit `a5f8731`. It adds the number of bytes of a round's line
+records to bits 61:41 of the end-of-round record (interface specification,
+End-of-round record), as a functional ECO on release 1.0's final database
+(plan, Release 1.1). @R20_STATUS@
 
-| Target | Limit | Measured (R18) | State |
+Release 1.0 is commit `6b055e0` and stays **signed off** by its clean run R18
+(SIGNOFF PASS with 28 checks, release bars SIGNOFF PASS with 29). Its RTL,
+testbench, constraints and flow scripts are unchanged in release 1.1, and
+`make signoff` rebuilds its database and signs it off before the ECO level. The
+RTL and bench changes of release 1.1 are patches in `eco/`, which make applies
+to a copy of the sources, and the ECO stage is `flow/eco1.tcl` with its
+netlist comparison `flow/eco1_diff.py`. An earlier version of this file named
+commit `0c83852` as release 1.0. That commit's own clean run ended SIGNOFF
+FAIL, so the statement is withdrawn.
+
+What the ECO changed, from run R20 (release 1.0 rebuilt and release 1.1 in the
+same run):
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+@ECO_TABLE@
+
+The ECO's own targets are goals on the sign-off's `frozen` figures, with the
+ceilings derived in the ECO plan (run record R19) before the ECO ran through
+make:
+
+| Figure | Ceiling | Release 1.1 (R20) |
+|---|---|---|
+@FROZEN_TABLE@
+
+The targets of the requirements, for release 1.1 (R20):
+
+| Target | Limit | Measured (R20, release 1.1) | State |
 |---|---|---|---|
 | core clock at SS, setup | >= 0 at 909 ps | +16.3 ps (func), +549.0 ps (shift) | met |
 | hold at FF | >= 0 | +7.8 ps (func and shift) | met |
@@ -70,6 +88,32 @@ typical-only SRAM views and are estimates, as the sign-off notes.
 
 Known weaknesses:
 
+- Release 1.1's floorplan check on the ECO's final database leaves out the rule
+  that the pin channels keep room for hold buffers (`FLOORPLAN_ROUTED=1`),
+  because a routed and filled database has used that room: R18's final
+  database has 182 um2 free there without fill against the 192 um2 that the
+  rule asks of a placed one. Every other rule of that check runs on the ECO's
+  database against release 1.0's floorplan.
+- The 21 new registers all joined chain 5, since each went ahead of its
+  nearest chain flop and the nearest was often another new register. That
+  chain now has 656 flops against 635 or 636 in the others, so a full shift
+  takes 21 more cycles.
+- The ECO stage's netlist comparison decides which register inputs changed
+  from 4,096 random evaluations of both cones, which is not a proof. The 564
+  inputs that it leaves as release 1.0 built them are proved equal by the
+  sign-off's `equiv` check on the ECO's database.
+- The ECO stage repairs new paths to 25 ps of setup and 12 ps of hold, margins
+  taken from the difference between its placement estimates and the routed
+  extraction in the plan's trials (run record R19).
+- `flow/eco1.tcl` repeats the cell and pin bookkeeping and the routing retry
+  of release 1.0's `flow/eco.tcl`, since release 1.0's flow scripts are kept as
+  they are.
+- The mutant draw of the patched copy put no mutant into the new logic. Six
+  wrong versions of the RTL patch were run by hand against the bench, and five
+  failed it. The sixth, which sums on `join_valid` instead of `join_load`,
+  cannot differ at 8 lanes: the record register stalls only in the cycle after
+  a second half-line, when the stage ahead holds a first half or nothing.
+  These runs are not kept as a test of the project.
 - Mutant survivors 9 (a START accepted while the previous acknowledge is still
   high) and 93 (a reset that the stream port clears by itself within two
   cycles). Neither can be reached at the specified clocks and reset lengths:
