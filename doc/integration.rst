@@ -79,20 +79,26 @@ the change is this:
    * - View
      - Release 1.1 against release 1.0
    * - ``iseo_dss.lef``
-     - @LEF_SAME@
+     - identical: the same outline, signal pins, supply pins and obstructions
    * - ``lib/*.lib``
-     - the same cell, pins and arcs; no arc moved by more than @LIB_WORST@
+     - the same cell, pins and arcs. No arc moved by more than 1.6 ps at SS and
+       1.2 ps at TT and FF in the late libraries (clock to output of
+       ``rec_tvalid``), or by more than 0.8 ps in the early ones (hold of
+       ``scan_core_in[1]``)
    * - ``iseo_dss.v``, ``iseo_dss_pg.v``
-     - @NETLIST_CHANGE@
+     - 224 more cells (245 added, 21 removed) and their nets, with the same
+       ports
    * - ``iseo_dss.gds``, ``spef/*.spef``
      - the new cells and their wires inside the block
    * - ``sdc/*.sdc``
-     - the same constraints, with the clock arrivals of release 1.1's tree
-       (@ARRIVAL_CHANGE@)
+     - the same constraints, with the clock arrivals of release 1.1's tree. The
+       mean ``core_clk`` arrival is 253.0, 203.5 and 177.6 ps at SS, TT and FF,
+       against 252.8, 203.2 and 177.5 ps, and ``apb_clk`` moved by 0.1 ps at
+       most
 
 No port, pin, supply pin, obstruction or constraint changes, so a top built on
 release 1.0's views takes release 1.1's without a change of its own. The figures
-come from run R20, a clean ``make signoff`` of commit ``@RELEASE_COMMIT@``.
+come from run R20, a clean ``make signoff`` of commit ``a5f8731``.
 
 Abstract
 ~~~~~~~~

@@ -212,7 +212,7 @@ figures on the extracted layout and DRC counts the router's markers.
      - 8,723.5
    * - `R19 <r19_eco1_plan.rst>`_ release 1.1 ECO plan
      - ``a5f8731``
-     - netlist difference, ceilings, four ECO trials on R18's database; the last routed with 0 markers
+     - netlist difference, ceilings, ECO trials on R18's database (figures of trial 4, the stage's own extraction)
      - +12.7
      - 0
      - +7.8
@@ -221,12 +221,12 @@ figures on the extracted layout and DRC counts the router's markers.
      - 59,355
      -
    * - `R20 <r20_release_1_1.rst>`_ release 1.1
-     - ``@R20_COMMIT@``
-     - @R20_STAGE@
-     - @R20_WNS@
+     - ``a5f8731``
+     - both levels signed off: release 1.0 rebuilt, SIGNOFF PASS and release bars SIGNOFF PASS; release 1.1 (ECO), SIGNOFF PASS and release bars SIGNOFF PASS
+     - +12.7
      - 0
-     - @R20_HOLD@
+     - +7.8
      - 0
      - 0
-     - @R20_CELLS@
-     - @R20_AREA@
+     - 59,355
+     - 8,751.0

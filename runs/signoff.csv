@@ -15,3 +15,19 @@ iseo_dss,setup_slack_ns,0.016256
 iseo_dss,synth_cells,56457
 iseo_dss,timed_endpoints,49010
 iseo_dss,wire_length_um,495093
+iseo_dss_eco1,bench_line_rate_pct,50
+iseo_dss_eco1,bench_scan_cycles,256
+iseo_dss_eco1,bench_stream_busy_pct,100
+iseo_dss_eco1,cell_area_um2,8751.02
+iseo_dss_eco1,core_area_um2,41903.2
+iseo_dss_eco1,die_area_um2,42810.4
+iseo_dss_eco1,excepted_endpoints,712
+iseo_dss_eco1,exceptions,8
+iseo_dss_eco1,hold_slack_ns,0.007772
+iseo_dss_eco1,max_delays_ns,0.909
+iseo_dss_eco1,period_ns,0.909
+iseo_dss_eco1,power_mw,128.78
+iseo_dss_eco1,setup_slack_ns,0.012743
+iseo_dss_eco1,synth_cells,56379
+iseo_dss_eco1,timed_endpoints,49094
+iseo_dss_eco1,wire_length_um,497438

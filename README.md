@@ -8,24 +8,38 @@ the migration DMA on a 256-bit AXI4-Stream. Rounds are started and configured ov
 APB. The block is one flat level, `iseo_dss`, on ASAP7's seven-metal stack (M1 to
 M7) at 1.1 GHz, with 22 SRAM macros and about 59,000 standard cells as routed.
 
-![Routed design: tag banks north-west, staging north, output buffer south-east](doc/figures/routed.png)
+![Routed design: tag banks north-west, staging north, output buffer south-east, release 1.1's cells in orange](doc/figures/routed.png)
 
-The picture is the routed database of run R18, drawn by
-`scripts/layout_picture.py`. Blue boxes are the SRAM macros, red the M7 power
-straps and the M7 signal wires (over the staging channel and the output buffer),
-grey the standard-cell rows.
+The picture is release 1.1's routed database from run R20, drawn by
+`scripts/layout_picture.py` with release 1.0's database as the start. Blue
+boxes are the SRAM macros, red the M7 power straps and the M7 signal wires
+(over the staging channel and the output buffer), grey the standard-cell rows,
+and orange the cells that the ECO added, each grown by 1 um to show at this
+scale.
 
 ## Status
 
 Release 1.1 is commit `a5f8731`. It adds the number of bytes of a round's line
 records to bits 61:41 of the end-of-round record (interface specification,
 End-of-round record), as a functional ECO on release 1.0's final database
-(plan, Release 1.1). @R20_STATUS@
+(plan, Release 1.1). Its release run R20 took a clean checkout of that commit with an
+empty build folder and an empty home folder through
+`make signoff THREADS=8 RECORD=--record RELEASE=--release` in 176 minutes on
+this machine. It rebuilt release 1.0 byte-identical to R18 and signed it off
+again (SIGNOFF PASS with 28 checks, release bars SIGNOFF PASS with 29), and
+release 1.1 (`iseo_dss_eco1`) gave SIGNOFF PASS with 29 checks and, under the
+release bars, SIGNOFF PASS with 30. Every own check passed on both levels, so
+release 1.1 is **signed off**. `runs/` holds the ECO plan (R19) and the run's
+record (R20), and `runs/signoff.csv` the figures that both levels recorded.
+The commits after `a5f8731` change only documents, run records,
+`runs/signoff.csv` and the layout picture's script, which no stage or check
+runs.
 
 Release 1.0 is commit `6b055e0` and stays **signed off** by its clean run R18
 (SIGNOFF PASS with 28 checks, release bars SIGNOFF PASS with 29). Its RTL,
 testbench, constraints and flow scripts are unchanged in release 1.1, and
-`make signoff` rebuilds its database and signs it off before the ECO level. The
+`make signoff` rebuilds its database and signs it off, and runs the ECO level
+beside release 1.0's own checks and sign-off. The
 RTL and bench changes of release 1.1 are patches in `eco/`, which make applies
 to a copy of the sources, and the ECO stage is `flow/eco1.tcl` with its
 netlist comparison `flow/eco1_diff.py`. An earlier version of this file named
@@ -37,7 +51,17 @@ same run):
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
-@ECO_TABLE@
+| setup at SS, func and shift | +16.3 ps, +549.0 ps | +12.7 ps, +548.9 ps |
+| hold at FF | +7.8 ps | +7.8 ps |
+| `core_clk` insertion and skew at SS (own report) | 308.1 ps, 67.4 ps | 308.1 ps, 67.4 ps |
+| `apb_clk` insertion and skew at SS (own report) | 141.9 ps, 30.6 ps | 142.0 ps, 30.6 ps |
+| clock-pin slew at TT | 45.0 ps | 45.0 ps |
+| static drop, VDD and VSS | 1.53%, 2.07% | 1.53%, 2.07% |
+| power in the workload (of it in macros) | 128.7 mW (98.7 mW) | 128.8 mW (98.7 mW) |
+| instances as placed, cell area | 59,131, 8,723.5 um2 | 59,355, 8,751.0 um2 |
+| SLVT share | 2.03% | 2.40% |
+| flops, longest chain | 10,555, 636 | 10,576, 656 (chain 5) |
+| bits 61:41 of the end-of-round header | 0 | the round's byte count |
 
 The ECO's own targets are goals on the sign-off's `frozen` figures, with the
 ceilings derived in the ECO plan (run record R19) before the ECO ran through
@@ -45,27 +69,32 @@ make:
 
 | Figure | Ceiling | Release 1.1 (R20) |
 |---|---|---|
-@FROZEN_TABLE@
+| `cells_added` | 327 | 245 (21 registers, 177 gates, 45 tap buffers, 2 hold buffers) |
+| `cells_removed` | 23 | 21 (the AND gates that zeroed bits 61:41) |
+| `cells_resized` | 0 | 0 |
+| `cells_moved` | 0 | 0 |
+| `nets_rerouted` | 934 | 466 (296 routed by the stage, the rest neighbours that the router rewired) |
+| ECO stage run time | | 18 minutes at 8 threads, then 3 for fill, DEF, netlist and GDS |
 
 The targets of the requirements, for release 1.1 (R20):
 
 | Target | Limit | Measured (R20, release 1.1) | State |
 |---|---|---|---|
-| core clock at SS, setup | >= 0 at 909 ps | +16.3 ps (func), +549.0 ps (shift) | met |
+| core clock at SS, setup | >= 0 at 909 ps | +12.7 ps (func), +548.9 ps (shift) | met |
 | hold at FF | >= 0 | +7.8 ps (func and shift) | met |
-| clock insertion delay at SS (own report) | <= 350 ps | 308.1 ps (`core_clk`), 141.9 ps (`apb_clk`) | met |
+| clock insertion delay at SS (own report) | <= 350 ps | 308.1 ps (`core_clk`), 142.0 ps (`apb_clk`) | met |
 | clock skew at SS (own report) | <= 80 ps | 67.4 ps (`core_clk`), 30.6 ps (`apb_clk`) | met |
 | clock-pin slew at TT (sign-off) | <= 60 ps | 45.0 ps | met |
 | slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | worst slew 266 ps against 320 ps, every output port buffered | met |
-| static drop, VDD and VSS (sign-off) | <= 3% | 1.53%, 2.07% at 128.7 mW | met |
+| static drop, VDD and VSS (sign-off) | <= 3% | 1.53%, 2.07% at 128.8 mW | met |
 | strap share of M6 / M7 tracks | <= 25% | 24.2% / 14.4% | met |
-| SLVT share of instances | <= 35% | 2.03% | met |
+| SLVT share of instances | <= 35% | 2.40% | met |
 | no shape on M8, M9, V7, V8 | none | none in the GDS | met |
 | routing markers, DRC beyond the stock classes, LVS | none | 0, 0, pass | met |
 | outline (`die_area_um2`) | 42,700 to 42,920 um2 | 42,810 (core 250.722 x 167.130 um) | met |
-| instances as placed | 58,000 planned, at most 63,800 | 59,131 | met |
+| instances as placed | 58,000 planned, at most 63,800 | 59,355 | met |
 | utilization at the floorplan | 53% | 53.3% | met |
-| scan chains | 16 core, 1 APB, shift through every chain | 16 core chains of 635 or 636 flops, APB 393, all shift | met |
+| scan chains | 16 core, 1 APB, shift through every chain | 16 core chains of 635 to 656 flops, APB 393, all shift | met |
 | four-state run after reset | no unknown control output | 0 unknown values | met |
 | power-on from 60 random start states | no assertion fires | 0 of 60 | met |
 | full scan (`bench_scan_cycles`) | <= 256 | 256 | met |
@@ -74,7 +103,7 @@ The targets of the requirements, for release 1.1 (R20):
 | RTL line and branch coverage | >= 90% | 100%, 100% | met |
 | mutants caught | sign-off's bars | 96.7% (control 95%) | met |
 | hand-off views: feed points, port lists, abstract | own checks | pass, pass, pass (abstract within 1.16 ps of the netlist on every port) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars SIGNOFF PASS, 29 checks | met |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars SIGNOFF PASS, 30 checks | met |
 | every own check in `make signoff` | pass | all pass | met |
 
 The instance count of the requirements is an estimate of about 50,000. Eight
@@ -200,7 +229,7 @@ Single steps:
     make pin-contacts       # wires that meet a pin in a gcell without its access points, on the routed database
     make finish             # fill, GDS, DEF and netlist
     make handoff            # hand-off views in build/handoff: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
-    make signoff            # to GDS, every own check, the hand-off views and the whole sign-off (91 minutes at 8 threads to the views and 29 for the sign-off in run R18), then the same for the ECO level beside release 1.0's checks
+    make signoff            # to GDS, every own check, the hand-off views and the whole sign-off of release 1.0, and beside its checks the ECO level's synthesis, ECO stage, views, own checks and sign-off (176 minutes at 8 threads in run R20 on this machine)
     make tests-bad          # each own check on a bad input
     make eco1-sources       # release 1.0's design.json, rtl/ and tb/ with the patches in eco/, in build/eco1/src
     make eco1-synth         # synthesis of the patched copy with the release's synthesis script
