@@ -97,8 +97,11 @@ the change is this:
        most
 
 No port, pin, supply pin, obstruction or constraint changes, so a top built on
-release 1.0's views takes release 1.1's without a change of its own. The figures
-come from run R20, a clean ``make signoff`` of commit ``a5f8731``.
+release 1.0's views takes release 1.1's without a change of its own. Release
+1.1's abstract check (see `Timing abstract`_) gave worst differences of 1.16,
+0.71 and 0.51 ps against the flat netlist at SS, TT and FF, as release 1.0's
+did. The figures come from run R20, a clean ``make signoff`` of commit
+``a5f8731``.
 
 Abstract
 ~~~~~~~~
