@@ -183,10 +183,11 @@ Known weaknesses:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `iseo_dss.sv` is the top |
 | `tb/` | self-checking testbench, reference model, own SRAM models |
+| `eco/` | release 1.1's RTL and testbench changes as patches, which make applies to a copy of release 1.0's sources |
 | `model/` | Murphi models of the request and return messages and of the tag pipeline |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the shared interface budgets |
-| `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage, and release 1.1's ECO stage (`eco1.tcl`, `eco1_diff.py`, `eco1.mk`) |
+| `signoff/` | sign-off configurations of both levels, their shared settings, locked limits and the list of open items |
 | `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, random start states, scan shift, Vt share, clock tree, GDS layers, feed points, port lists, timing abstract, drop and SRAM power figures, wire contacts on pins, layout picture |
 | `tests/` | each own check run on a bad input |
 | `doc/` | plan, interface, design review, models, integration notes |
