@@ -322,3 +322,74 @@ plan's section Release 1.1 carries their fixes.
        over several leaves as needed.
      - clock tree report and the sign-off's clock checks on the ECO database;
        the sign-off's bench on the ECO's gate-level netlist
+
+Review of the release 1.2 change
+--------------------------------
+
+The release 1.2 change, spare-cell islands added to release 1.1's routed
+database as a layout-only change, was worked through against the plan's section
+Release 1.2, the last release run, release 1.1's ECO stage and configuration and
+the sign-off's frozen check. Instance count, SLVT share, drop and power, the
+sign-off's logic checks on spares without loads, crossings and the load on the
+tie cells held. Four faults were shown, and the plan's section Release 1.2
+carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Spare flops with data, scan input and scan enable all tied and on no
+       chain fail the scan shift check, which lists every scan flop off a chain,
+       and the floorplan check, which finds their SE off ``scan_en``. Both are
+       own checks of every level, so release 1.2 could not be signed off.
+     - high
+     - Spare flops join the nearest chain of their clock, each ahead of the
+       nearest chain flop with that flop's scan enable, as release 1.1's new
+       registers did. Only their data input is tied, so a later fix changes only
+       a spare flop's data input and output.
+     - scan shift through every chain and the floorplan check on release 1.2's
+       database
+   * - SP-2
+     - Release 1.2 is taped out from a run at 8 threads. A later metal-only fix
+       from a clean checkout at the Makefile's default of 4 threads, or with
+       another tool version, rebuilds other databases (they repeat only at one
+       thread count), the islands land on other sites, the fix signs off
+       against its own rebuild, and its metal misses the spares on silicon.
+     - high
+     - Make runs every stage up to each release's final database at 8 threads
+       whatever ``THREADS`` says, the release run records the tool versions, and
+       a digest of release 1.2's placed cells and GDS layers is committed and
+       compared after every rebuild by the sign-off's ``rebuilt`` check.
+     - ``rebuilt`` check of ``iseo_dss_eco2`` in the release run
+   * - SP-3
+     - The staging channel is already full by the placed-database rule that
+       keeps room for five hold buffers on each macro input (182 um2 free
+       against 192 um2 in run R18). The two staging islands either break that
+       rule or move out of the channel, where the nearest sites lie about 47 um
+       from its middle, beyond the 40 um reach.
+     - medium
+     - The staging islands stand in the channel and carry two more hold buffers
+       and one more buffer each in place of a NAND2, a NOR2 and an inverter,
+       since after tape-out that room can be used only through spares. The
+       channel rule applies to placed databases only.
+     - reach figure of the floorplan check and the spare list of release 1.2
+   * - SP-4
+     - The leaf rule bounds sinks but not distance. Only about a hundred leaves
+       are ungated and the one beside the record register (``clk_leaf_80``)
+       has been full since release 1.1, so an island there takes a distant
+       leaf. A 60 um branch on M3 adds about 11 ps at the spare and slows the
+       leaf's other sinks, against 12.6 ps of skew headroom; leaves without a
+       span bound gave 69.6 ps of clock-pin slew at TT in run R08 against
+       60 ps.
+     - medium
+     - A spare flop takes a leaf only if the leaf's sink span with the spare
+       stays within the flow's 45 um, the island's flops stand at its side
+       nearest such a leaf, and the stage stops if there is none.
+     - clock tree report (insertion delay and skew) and clock-pin slew on
+       release 1.2's database; leaf rule of the floorplan check
