@@ -119,14 +119,16 @@ mutants:
 ci-signoff:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
-# the ECO level checks its final database against release 1.0's floorplan
+# the ECO levels check their final databases against release 1.0's floorplan, and release 1.2
+# also against its spare-island table
 PLACED_DB ?= $(FLOW_OUT)/4_place.odb
 FLOORPLAN_DB ?= $(FLOW_OUT)/2_floorplan.odb
 FLOORPLAN_ROUTED ?=
+FLOORPLAN_SPARES ?=
 
-check-floorplan: $(PLACED_DB)
+check-floorplan: $(PLACED_DB) $(FLOORPLAN_SPARES)
 	@mkdir -p $(LOGS)
-	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) \
+	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) FLOORPLAN_SPARES=$(FLOORPLAN_SPARES) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -n 40 $(LOGS)/check_floorplan.log; exit 1; }
 
 ci: ci-signoff early check-floorplan

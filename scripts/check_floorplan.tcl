@@ -36,7 +36,12 @@ set config $repository/flow/config.tcl
 set flow_out [environment FLOW_OUT build/flow]
 set placed_path [environment PLACED_DB $flow_out/4_place.odb]
 set floorplan_path [environment FLOORPLAN_DB $flow_out/2_floorplan.odb]
-foreach path [list $config $placed_path $floorplan_path] {
+set inputs [list $config $placed_path $floorplan_path]
+set spares_path [environment FLOORPLAN_SPARES ""]
+if {$spares_path ne ""} {
+  lappend inputs $spares_path
+}
+foreach path $inputs {
   if {![file readable $path]} {
     violation input "$path is missing"
   }
@@ -45,6 +50,9 @@ if {[dict size $violations]} {
   finish
 }
 source $config
+if {$spares_path ne ""} {
+  source $spares_path
+}
 
 read_db $placed_path
 set block [ord::get_db_block]
@@ -602,6 +610,341 @@ foreach layer_name {M6 M7} {
   if {$share > 25.0} {
     violation tracks [format "straps take %.1f%% of the %s tracks, at most 25%%" $share $layer_name]
   }
+}
+
+# spare islands
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the port, or the first cell other than a buffer or inverter, behind a clock net
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# the flop whose QN, or the input port, feeds a scan net through buffers and inverters
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name] && [[$driver getMTerm] getName] eq "QN"} {
+      return [list flop [$inst getName]]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# The rules apply only when FLOORPLAN_SPARES names the island table, because releases 1.0 and 1.1
+# have no spares.
+if {$spares_path ne ""} {
+  # expected sets
+  set spare_master [dict create {*}$spare_kinds]
+  set expected {}
+  set island_clock {}
+  set island_size {}
+  foreach island $spare_islands {
+    lassign $island island_name clock
+    set set_name [lindex $island end]
+    dict set island_clock $island_name $clock
+    if {![dict exists $spare_sets $set_name]} {
+      violation spare_set "island $island_name has the set $set_name, which the table does not define"
+      continue
+    }
+    dict for {kind count} [dict get $spare_sets $set_name] {
+      for {set index 0} {$index < $count} {incr index} {
+        dict set expected spare_${island_name}_${kind}_$index [list $island_name $kind]
+      }
+      dict incr island_size $island_name $count
+    }
+  }
+
+  # spare sets
+  set spares {}
+  set island_spares {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $expected $name]} {
+      violation spare_set "$name ($master_name) is in no island's set"
+      continue
+    }
+    lassign [dict get $expected $name] island kind
+    if {$master_name ne [dict get $spare_master $kind]} {
+      violation spare_set "$name is $master_name, where the table gives [dict get $spare_master $kind]"
+    }
+    dict set spares $name [list $inst $island $kind]
+    dict lappend island_spares $island $inst
+  }
+  dict for {island_name size} $island_size {
+    if {![dict exists $island_spares $island_name]} {
+      violation spare_set "island $island_name has none of its $size spares"
+    }
+  }
+  dict for {name place} $expected {
+    lassign $place island_name kind
+    if {[dict exists $island_spares $island_name] && ![dict exists $spares $name]} {
+      violation spare_set "$name is missing"
+    }
+  }
+
+  # reach: distance from every standard cell to the nearest island centre
+  set centres {}
+  dict for {island_name insts} $island_spares {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      lassign [inst_centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lappend centres $island_name [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+  }
+  set reach 0.0
+  set farthest ""
+  set beyond 0
+  set cells 0
+  if {![llength $centres]} {
+    violation spare_reach "no island has spares"
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [regexp {^(FILLER|TAPCELL)} [$master getName]] ||
+        [string match spare_* [$inst getName]] || ![llength $centres]} {
+      continue
+    }
+    incr cells
+    lassign [inst_centre $inst] x y
+    set nearest ""
+    set nearest_distance 0.0
+    foreach {island_name centre_x centre_y} $centres {
+      set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $island_name
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest_distance > $spare_reach_um} {
+      incr beyond
+    }
+    if {$nearest_distance > $reach} {
+      set reach $nearest_distance
+      set farthest [list [$inst getName] [[$inst getMaster] getName] $x $y $nearest]
+    }
+  }
+  if {$farthest ne ""} {
+    puts [format "check_floorplan: spare reach %.1f um over %d cells, farthest %s (%s) at (%.3f %.3f) from island %s" \
+      $reach $cells {*}$farthest]
+  }
+  if {$beyond} {
+    violation spare_reach [format "%d cells lie farther than %.1f um from every island, the farthest %s at %.1f um" \
+      $beyond $spare_reach_um [lindex $farthest 0] $reach]
+  }
+
+  # ties: spare gate inputs and spare flop data inputs on the island's own tie cells
+  set tied 0
+  set flops_spare {}
+  dict for {name spare} $spares {
+    lassign $spare inst island_name kind
+    if {$kind in {tie_high tie_low}} {
+      continue
+    }
+    if {$kind eq "flop"} {
+      lappend flops_spare $name
+    }
+    set tie_name spare_${island_name}_[expr {$kind in $spare_high_kinds ? "tie_high" : "tie_low"}]_0
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || ($kind eq "flop" && $pin ne "D")} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        violation spare_tie "$name/$pin is floating"
+        continue
+      }
+      set driver [net_driver $net]
+      set driver_name [expr {$driver eq "NULL" ? "nothing" : [[$driver getInst] getName]}]
+      if {$driver_name ne $tie_name} {
+        violation spare_tie "$name/$pin is on [$net getName], driven by $driver_name, not by $tie_name"
+        continue
+      }
+      incr tied
+    }
+  }
+
+  # clock leaves of the spare flops
+  set leaves {}
+  foreach name $flops_spare {
+    lassign [dict get $spares $name] inst island_name
+    set clock [dict get $island_clock $island_name]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      violation spare_clock "$name has CLK unconnected"
+      continue
+    }
+    set source [clock_source $net]
+    if {$source ne $clock} {
+      violation spare_clock "$name is clocked through [$net getName] from [expr {$source eq "" ? "nothing" : $source}], not from $clock without a gate"
+    }
+    if {[dict exists $leaves [$net getName]]} {
+      continue
+    }
+    set sinks 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr sinks
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    dict set leaves [$net getName] [list $sinks $span]
+    if {$sinks > $clock_leaf_size} {
+      violation spare_clock "$name is on [$net getName] with $sinks sinks, at most $clock_leaf_size"
+    }
+    if {$span > $clock_leaf_span_um + 1e-6} {
+      violation spare_clock [format "%s is on %s, whose sinks span %.1f um of half perimeter, at most %.1f um" \
+        $name [$net getName] $span $clock_leaf_span_um]
+    }
+  }
+  set most_sinks 0
+  set widest 0.0
+  dict for {leaf figures} $leaves {
+    lassign $figures sinks span
+    set most_sinks [expr {max($most_sinks, $sinks)}]
+    set widest [expr {max($widest, $span)}]
+  }
+
+  # scan chains through the spare flops
+  set previous {}
+  set next {}
+  set chain_enables {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set scan_in [[$inst findITerm SI] getNet]
+    set source [scan_source $scan_in]
+    dict set previous $name $source
+    if {[lindex $source 0] eq "flop"} {
+      dict lappend next [lindex $source 1] [list flop $name]
+    }
+    set enable [[$inst findITerm SE] getNet]
+    if {![dict exists $spares $name] && $scan_in ne "NULL" && $enable ne "NULL"} {
+      dict incr chain_enables [$enable getName]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set source [scan_source [$bterm getNet]]
+    if {[lindex $source 0] eq "flop"} {
+      dict lappend next [lindex $source 1] [list port [$bterm getName]]
+    }
+  }
+  set chains {}
+  foreach name $flops_spare {
+    set inst [lindex [dict get $spares $name] 0]
+    if {![llength [dict get $previous $name]]} {
+      violation spare_scan "$name has SI driven by neither a flop's QN nor a scan input port"
+    }
+    if {![dict exists $next $name]} {
+      violation spare_scan "$name has QN on no scan input or scan output port"
+    } elseif {[llength [dict get $next $name]] > 1} {
+      violation spare_scan "$name has QN on [llength [dict get $next $name]] scan inputs"
+    }
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || ![dict exists $chain_enables [$enable getName]]} {
+      violation spare_scan "$name has SE on [expr {$enable eq "NULL" ? "no net" : [$enable getName]}], the SE of no other chain flop"
+    }
+
+    # the chain's ports, walked from the spare flop both ways
+    set start [list flop $name]
+    for {set step 0} {$step < $flops && [lindex $start 0] eq "flop"} {incr step} {
+      set start [dict get $previous [lindex $start 1]]
+    }
+    set end [list flop $name]
+    for {set step 0} {$step < $flops && [lindex $end 0] eq "flop" && [dict exists $next [lindex $end 1]]} {incr step} {
+      set end [lindex [dict get $next [lindex $end 1]] 0]
+    }
+    if {[lindex $start 0] ne "port" || ![string match scan_*in* [lindex $start 1]] ||
+        [lindex $end 0] ne "port" || ![string match scan_*out* [lindex $end 1]]} {
+      violation spare_scan "$name lies on no chain from a scan input port to a scan output port"
+      continue
+    }
+    dict lappend chains "[lindex $start 1] [lindex $end 1]" $name
+  }
+
+  # spares fixed and dont touch
+  set fixed 0
+  dict for {name spare} $spares {
+    set inst [lindex $spare 0]
+    set status [$inst getPlacementStatus]
+    if {$status ni {FIRM LOCKED}} {
+      violation spare_fixed "$name is $status, not FIRM or LOCKED"
+    }
+    if {![$inst isDoNotTouch]} {
+      violation spare_fixed "$name is not dont touch"
+    }
+    if {$status in {FIRM LOCKED} && [$inst isDoNotTouch]} {
+      incr fixed
+    }
+  }
+
+  puts [format "check_floorplan: spares %d of %d in %d of %d islands, %d fixed, reach %.1f um (at most %.1f), %d inputs tied" \
+    [dict size $spares] [dict size $expected] [dict size $island_spares] [llength $spare_islands] $fixed \
+    $reach $spare_reach_um $tied]
+  puts [format "check_floorplan: %d spare flops on %d leaves of at most %d sinks and %.1f um (at most %d and %.1f), on %d chains" \
+    [llength $flops_spare] [dict size $leaves] $most_sinks $widest $clock_leaf_size $clock_leaf_span_um [dict size $chains]]
 }
 
 puts [format "check_floorplan: utilization %.1f%% at the floorplan, %d flops, core %.3f x %.3f um" \
