@@ -1,4 +1,4 @@
-.PHONY: check-scan check-vt check-count check-xcheck check-starts tests-bad
+.PHONY: check-scan check-vt check-count check-xcheck check-starts tests-bad tests-bad-spares
 
 check-scan: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(LOGS)
@@ -26,6 +26,12 @@ tests-bad: $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/6_final.gds handoff
 	HANDOFF=$(HANDOFF) tests/check_feed_points_bad.sh
 	HANDOFF=$(HANDOFF) tests/check_ports_bad.sh
 	HANDOFF=$(HANDOFF) tests/check_abstract_bad.sh
+
+# the floorplan check's spare rules on damaged copies of release 1.2's final database, which
+# PLACED_DB names
+tests-bad-spares: $(PLACED_DB)
+	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(or $(FLOORPLAN_ROUTED),1) \
+	  FLOORPLAN_SPARES=$(or $(FLOORPLAN_SPARES),flow/spares.tcl) tests/check_floorplan_spares_bad.sh
 
 # instances of the final database against the plan's 58,000
 check-count: $(FLOW_OUT)/6_final.gds
