@@ -219,7 +219,7 @@ Single steps:
     make place              # stack, synthesis, floorplan, scan swap, power grid, placement
     make count              # instances by unit at synthesis and after placement
     make early              # early sign-off on the placed database
-    make check-floorplan    # floorplan, pin and scan targets on the placed database
+    make check-floorplan    # floorplan, pin and scan targets on the placed database; FLOORPLAN_SPARES=flow/spares.tcl adds the spare-island rules
     make bench              # lock, design and bench checks of the sign-off
     make mutants            # mutant check
     make check-starts       # power_core from 60 random start states, no assertion may fire
@@ -232,6 +232,7 @@ Single steps:
     make handoff            # hand-off views in build/handoff: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
     make signoff            # to GDS, every own check, the hand-off views and the whole sign-off of release 1.0, and beside its checks the ECO level's synthesis, ECO stage, views, own checks and sign-off (176 minutes at 8 threads in run R20 on this machine)
     make tests-bad          # each own check on a bad input
+    make tests-bad-spares PLACED_DB=...  # the floorplan check's spare rules on damaged copies of a database with spares
     make eco1-sources       # release 1.0's design.json, rtl/ and tb/ with the patches in eco/, in build/eco1/src
     make eco1-synth         # synthesis of the patched copy with the release's synthesis script
     make eco1               # the ECO stage on release 1.0's final database
