@@ -730,40 +730,47 @@ if {$spares_path ne ""} {
     }
   }
 
-  # reach: distance from every standard cell to the nearest island centre
-  set centres {}
+  # reach: distance from every standard cell to the nearest spare; an island whose centre lies
+  # further than the best distance so far plus its radius is skipped
+  set islands_by_place {}
   dict for {island_name insts} $island_spares {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $insts {
-      lassign [inst_centre $inst] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    set points [lmap inst $insts {inst_centre $inst}]
+    set centre_x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set centre_y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set radius 0.0
+    foreach point $points {
+      set radius [expr {max($radius, hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y))}]
     }
-    lappend centres $island_name [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+    lappend islands_by_place [list $island_name $centre_x $centre_y $radius $points]
   }
   set reach 0.0
   set farthest ""
   set beyond 0
   set cells 0
-  if {![llength $centres]} {
+  if {![llength $islands_by_place]} {
     violation spare_reach "no island has spares"
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match CORE* [$master getType]] || [regexp {^(FILLER|TAPCELL)} [$master getName]] ||
-        [string match spare_* [$inst getName]] || ![llength $centres]} {
+        [string match spare_* [$inst getName]] || ![llength $islands_by_place]} {
       continue
     }
     incr cells
     lassign [inst_centre $inst] x y
     set nearest ""
     set nearest_distance 0.0
-    foreach {island_name centre_x centre_y} $centres {
-      set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $island_name
-        set nearest_distance $distance
+    foreach island $islands_by_place {
+      lassign $island island_name centre_x centre_y radius points
+      if {$nearest ne "" && hypot($x - $centre_x, $y - $centre_y) - $radius >= $nearest_distance} {
+        continue
+      }
+      foreach point $points {
+        set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $island_name
+          set nearest_distance $distance
+        }
       }
     }
     if {$nearest_distance > $spare_reach_um} {
