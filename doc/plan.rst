@@ -1337,3 +1337,88 @@ capacitance, setup and hold over the whole block whenever timing lies within its
 margins, and release 1.0 ends at +7.8 ps of hold at FF, below its 8 ps hold
 margin. It would therefore add cells outside the change and exceed the ceilings
 (Iseo-DSS design review, row ECO-1).
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with spare-cell islands added to its final routed
+database as a layout-only change, so that a fault found after tape-out can be
+fixed in metal. The function is release 1.1's. The cells of release 1.1's
+database are the start cells. Releases 1.0 and 1.1 stay as they are, and make
+builds and signs off all three. Release 1.2 is signed off as level
+``iseo_dss_eco2`` with release 1.0's limits, and the sign-off's frozen check
+holds it to release 1.1's ports, pins, pin order, outline, start cell placement
+and logic.
+
+Spare islands
+~~~~~~~~~~~~~
+
+An island holds two scan flops of the design's own type (SDFHx1), two NAND2, two
+NOR2, an AOI21, OAI21, AOI22, OAI22, XOR2 and XNOR2, three inverters, two BUFx4f
+buffers, one HB4 hold buffer, and one tie-high and one tie-low cell that hold
+every spare input. Each function takes the drive and threshold voltage that
+release 1.1's netlist uses most, as derived in run record R21. The 27 islands
+stand where the logic is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Islands
+   * - lane column channels (update path, tag merge, the banks' scan logic)
+     - two each, cut at y = 125 um
+   * - north strip (lane ports, request port, return registers)
+     - three
+   * - staging channel
+     - two
+   * - picker, request queue and tag table, below the tag store
+     - three
+   * - compressor
+     - four, one a quarter
+   * - framer and the staging logic toward the output buffer
+     - three
+   * - output strip beside the stream port
+     - two
+   * - APB registers and synchronizers, south-west (``apb_clk``)
+     - two
+
+``flow/spares.tcl`` gives each island's region, clock and set. An island aims at
+the mean place of the standard cells in its region and takes the nearest free
+sites, which are the sites under fill, and fill is removed only there. Every
+standard cell then lies within 40 um of a spare. The staging channel is full by
+the rule that keeps room for hold buffers in a placed database, so its islands
+stand in the channel and carry three hold buffers and three buffers in place of
+a NAND2, a NOR2 and an inverter: after tape-out that room can be used only
+through spares. The rule applies to placed databases only.
+
+Spare flops are clocked from insertion, so that the tree is timed with their
+load and a later fix changes only data wiring. Each takes an ungated leaf of its
+island's clock with fewer than 20 sinks whose sink span with the flop stays
+within the flow's 45 um. Where no leaf takes a flop at the island's aim, the flop
+stands out toward the leaf that it reaches with the least move, up to 25 um, and
+the stage stops if none is that close. Each flop joins the chain of the nearest
+flop of its clock, ahead of that flop and with its scan enable, so that the scan
+checks hold unchanged and only its data input is tied. Spares are named
+``spare_ISLAND_KIND_N``, fixed and set dont-touch.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco2.tcl`` works on release 1.1's final database as make rebuilds it. It
+places and ties the spares, hangs the flops on their leaves and stitches them,
+then repairs hold on the scan links alone, with every start cell, every spare
+gate and every other net held, to the 12 ps margin of release 1.1's new scan
+links. Delay cells from the repair take the nearest free sites. Only the nets
+that are new or whose pins changed are routed (tie nets, leaves that took a
+flop, scan links and scan-enable nets), through release 1.0's routing session
+with its pin-contact screen and retry, and release 1.0's finish step writes
+fill, DEF, netlist and GDS. The ceilings of run record R21 are goals on the
+frozen figures: 540 to 648 cells added, no cell moved, removed or resized, at
+most 512 nets rerouted.
+
+Make runs every stage up to each release's final database at 8 threads
+whatever ``THREADS`` says, since databases repeat only at one thread count, and
+the release run records the tool versions. A digest of release 1.2's placed
+cells and of each GDS layer is committed, and the sign-off's ``rebuilt`` check
+compares every rebuild with it, so that a metal-only fix starts from exactly the
+database that was taped out.
