@@ -103,6 +103,208 @@ release 1.0's views takes release 1.1's without a change of its own. Release
 did. The figures come from run R20, a clean ``make signoff`` of commit
 ``a5f8731``.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds 27 islands of spare cells to release 1.1's final database as a
+layout-only change (plan, Release 1.2), with no change of function. ``make
+eco2-handoff`` (or ``make signoff``) writes its views into ``build/eco2/handoff/``
+by the same rules and with the same names, and adds ``iseo_dss_spares.txt``, the
+spare list generated from the database (instance, island, cell, place, clock
+leaf and chain of every spare). For the top, the change is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - ``iseo_dss.lef``
+     - identical
+   * - ``lib/*.lib``
+     - the same cell, pins and arcs. The largest move is 6.9 ps, the hold
+       constraint of ``rdret_tag[3]`` at TT (6.4 ps at SS, 4.3 ps at FF), in
+       the early and the late libraries
+   * - ``iseo_dss.v``, ``iseo_dss_pg.v``
+     - 594 more cells (540 spares and ties, 54 delay cells on scan links) and
+       their nets, with the same ports
+   * - ``iseo_dss.gds``, ``spef/*.spef``
+     - the spares and their wires inside the block
+   * - ``sdc/*.sdc``
+     - the same constraints, with the clock arrivals of release 1.2's tree. The
+       mean ``core_clk`` arrival is 253.7, 204.0 and 178.2 ps at SS, TT and FF,
+       against 253.0, 203.5 and 177.6 ps, and ``apb_clk`` did not move
+
+The figures come from the trial on R20's database in run record R21. A top built
+on release 1.1's views takes release 1.2's without a change of its own, but
+its timing must be run again with the new Liberty and SDC.
+
+Each island holds two SDFHx1 flops, two NAND2x1, two NOR2x1, one each of
+AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and XNOR2x2, three INVx1, two BUFx4f,
+one HB4xp67 and a TIEHIx1 and TIELOx1, all LVT apart from the RVT hold buffer.
+The two staging islands (set ``staging``) have one NAND2, one NOR2 and two
+inverters, and three buffers and three hold buffers instead. Inputs of NAND2,
+AOI21 and AOI22 spares sit on the island's tie-high cell, every other spare
+input on its tie-low cell. Every standard cell lies within 38.3 um of a spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Clock
+     - Centre (um)
+     - Set
+     - Spare flops' leaves
+   * - ``lane0_upper``
+     - core_clk
+     - 15.7, 130.6
+     - logic
+     - ``clk_leaf_23``, ``clk_leaf_27``
+   * - ``lane0_lower``
+     - core_clk
+     - 15.6, 101.2
+     - logic
+     - ``clk_leaf_0``, ``clk_leaf_14``
+   * - ``lane1_upper``
+     - core_clk
+     - 44.4, 130.9
+     - logic
+     - ``clk_leaf_32``, ``clk_leaf_36``
+   * - ``lane1_lower``
+     - core_clk
+     - 44.1, 101.0
+     - logic
+     - ``clk_leaf_18``, ``clk_leaf_8``
+   * - ``lane2_upper``
+     - core_clk
+     - 73.0, 131.9
+     - logic
+     - ``clk_leaf_55``, ``clk_leaf_59``
+   * - ``lane2_lower``
+     - core_clk
+     - 72.9, 100.5
+     - logic
+     - ``clk_leaf_10``, ``clk_leaf_50``
+   * - ``lane3_upper``
+     - core_clk
+     - 101.7, 147.5
+     - logic
+     - ``clk_leaf_84``
+   * - ``lane3_lower``
+     - core_clk
+     - 101.6, 102.0
+     - logic
+     - ``clk_leaf_49``, ``clk_leaf_70``
+   * - ``north_lanes``
+     - core_clk
+     - 91.2, 164.5
+     - logic
+     - ``clk_leaf_85``
+   * - ``north_request``
+     - core_clk
+     - 119.7, 160.5
+     - logic
+     - ``clk_leaf_85``
+   * - ``north_return``
+     - core_clk
+     - 159.9, 164.3
+     - logic
+     - ``clk_leaf_100``
+   * - ``staging_upper``
+     - core_clk
+     - 162.0, 134.2
+     - staging
+     - ``clk_leaf_101``
+   * - ``staging_lower``
+     - core_clk
+     - 162.9, 89.9
+     - staging
+     - ``clk_leaf_102``
+   * - ``picker_west``
+     - core_clk
+     - 40.1, 61.1
+     - logic
+     - ``clk_leaf_8``
+   * - ``picker_middle``
+     - core_clk
+     - 63.1, 58.6
+     - logic
+     - ``clk_leaf_5``
+   * - ``picker_east``
+     - core_clk
+     - 104.8, 54.1
+     - logic
+     - ``clk_leaf_65``
+   * - ``compressor_northwest``
+     - core_clk
+     - 126.0, 49.2
+     - logic
+     - ``clk_leaf_79``
+   * - ``compressor_northeast``
+     - core_clk
+     - 154.5, 49.0
+     - logic
+     - ``clk_leaf_86``
+   * - ``compressor_southwest``
+     - core_clk
+     - 129.5, 21.0
+     - logic
+     - ``clk_leaf_77``
+   * - ``compressor_southeast``
+     - core_clk
+     - 152.8, 18.2
+     - logic
+     - ``clk_leaf_78``
+   * - ``framer_north``
+     - core_clk
+     - 187.2, 55.1
+     - logic
+     - ``clk_leaf_89``
+   * - ``framer_south``
+     - core_clk
+     - 187.1, 23.7
+     - logic
+     - ``clk_leaf_88``
+   * - ``framer_northeast``
+     - core_clk
+     - 230.4, 132.4
+     - logic
+     - ``clk_leaf_105``
+   * - ``output_north``
+     - core_clk
+     - 246.4, 70.5
+     - logic
+     - ``clk_leaf_96``
+   * - ``output_south``
+     - core_clk
+     - 246.0, 28.7
+     - logic
+     - ``clk_leaf_94``
+   * - ``apb_west``
+     - apb_clk
+     - 8.2, 37.8
+     - logic
+     - ``clknet_3_0_0_apb_clk_regs``
+   * - ``apb_east``
+     - apb_clk
+     - 62.5, 30.9
+     - logic
+     - ``clknet_3_2_0_apb_clk_regs``
+
+A metal-only fix rewires spares and leaves every cell where it is. It may
+change the metal and via masks, M1 to M7 and V1 to V6, and keeps the base
+layers (wells, diffusion, implants, gate poly and the cells' own contacts),
+fill included. A spare gate is used by taking its inputs off the tie nets and
+wiring its output, and a spare flop by rewiring its data input and its output.
+Its clock, scan input and scan enable are already wired and routed, and its
+scan output feeds the next flop of its chain, so a fix that uses a spare flop's
+output keeps that link. The fix is signed off as a level of its own whose
+``[frozen]`` table starts from release 1.2's final database and keeps
+``base_layers`` (the same cells in the same places, fill too), so the sign-off
+fails any change below the metal. It must start from release 1.2's database
+rebuilt by make at 8 threads with the tool versions of the release run, which
+the sign-off's ``rebuilt`` check compares with the committed digest
+``views/iseo_dss_eco2.digest``.
+
 Abstract
 ~~~~~~~~
 
