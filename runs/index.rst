@@ -230,3 +230,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,355
      - 8,751.0
+   * - `R21 <r21_eco2_plan.rst>`_ release 1.2 spare plan
+     - ``5fe8968``
+     - spare set, islands, reach, leaves, chains, ceilings; trial on R20's database with its sign-off (setup and hold are the sign-off's on the trial)
+     - +14.7
+     - 0
+     - +7.9
+     -
+     - 0
+     - 59,949
+     - 8,823.7
