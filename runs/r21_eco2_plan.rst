@@ -267,3 +267,17 @@ database the own checks gave: 17 chains, 10,630 flops, all shifting; core_clk
 insertion 308.6 ps and skew 67.1 ps at SS (release 1.1: 308.1 and 67.4);
 apb_clk unchanged; SLVT 2.38%; 59,949 instances against 58,000 planned; the
 floorplan check's existing rules pass.
+
+The sign-off ran on the trial's database with a scratch configuration of level
+``iseo_dss_eco2`` (37 minutes at 6 jobs). Every check that judges the layout,
+timing and function passed: slack (setup +14.7 ps at SS, hold +7.9 ps at FF),
+clocks (clock-pin slew 45.0 ps), drop (1.54% VDD, 2.07% VSS at 128.9 mW), DRC,
+LVS, equivalence with release 1.1's synthesized netlist, the bench on both
+gate-level netlists and crossings. ``frozen`` first stopped on a reason shorter
+than three words, and then failed ``logic`` with 41 changes: the start flops
+whose scan input now comes from a spare flop ahead of them. They are named in
+the configuration's ``except`` list with the 54 spare flops, after which
+``frozen`` passed all seven items with ``nets_rerouted`` at 485 against the
+ceiling of 512. ``record`` needs a recording run. The abstract check on the
+trial's views gave worst differences of 1.16, 0.71 and 0.51 ps at SS, TT and
+FF, as release 1.1's did.
