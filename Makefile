@@ -20,6 +20,12 @@ KIT := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/iseo_dss.toml -j $(THREADS) -D flow=$(FLOW_OUT)
 
+# Every stage up to a release's final database runs at exactly 8 threads, whatever THREADS says,
+# because a database repeats only at the thread count of its build and the releases were built
+# at 8. THREADS sets the checks, views and sign-off.
+override STAGE_THREADS := 8
+STAGE_OPENROAD := THREADS=$(STAGE_THREADS) openroad -exit -no_init -threads $(STAGE_THREADS)
+
 # the bench passes, so mutants run too
 CI_CHECKS := lock,design,bench,mutants,coverage
 
@@ -88,16 +94,16 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.inputs
 	@cat $(REPORTS)/synth_area.txt
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.inputs
-	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run,floorplan,$(STAGE_OPENROAD) flow/floorplan.tcl)
 
 $(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/scan.inputs
-	$(call run,scan,$(OPENROAD) flow/scan_swap.tcl)
+	$(call run,scan,$(STAGE_OPENROAD) flow/scan_swap.tcl)
 
 $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/pdn.inputs
-	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run,pdn,$(STAGE_OPENROAD) flow/pdn.tcl)
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/place.inputs
-	$(call run,place,$(OPENROAD) flow/place.tcl)
+	$(call run,place,$(STAGE_OPENROAD) flow/place.tcl)
 
 # cells by unit
 count: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/4_place.odb
@@ -147,15 +153,21 @@ RECORD ?=
 RELEASE ?=
 OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-starts check-feed check-ports check-abstract
 
+# tools of the run, since a database repeats only with the same tool versions
+TOOL_VERSIONS := $(BUILD)/tool_versions.txt
+
+tool-versions:
+	PYTHON_EXE=$(PYTHON_EXE) sh scripts/tool_versions.sh $(TOOL_VERSIONS)
+
 include flow/eco1.mk
 
-.PHONY: signoff-iseo_dss
+.PHONY: signoff-iseo_dss tool-versions
 
 # Release 1.0's checks and sign-off run beside the ECO level's chain, which needs only release
 # 1.0's synthesis and final database. Each side runs to its end, so that every failure is
 # reported, and the make fails if either side failed. Release 1.0's database is given as old
 # there, since it is made above and two makes must not rewrite its stamps at once.
-signoff: finish
+signoff: tool-versions finish
 	@$(MAKE) --no-print-directory -k -j 2 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff THREADS=$(THREADS)
 
 signoff-iseo_dss: finish
@@ -170,6 +182,6 @@ signoff-iseo_dss: finish
 	if [ -n "$$failed" ]; then echo "iseo_dss failed:$$failed"; exit 1; fi
 
 clean:
-	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD)
+	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD) $(TOOL_VERSIONS)
 
 FORCE:

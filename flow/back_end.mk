@@ -31,27 +31,27 @@ $(FLOW_OUT)/finish.inputs: $(FLOW_OUT)/5_4_eco.odb FORCE
 
 # stages
 $(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/scan_stitch.inputs
-	$(call run,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+	$(call run,scan_stitch,$(STAGE_OPENROAD) flow/scan_stitch.tcl)
 
 $(FLOW_OUT)/5_1_cts.odb: $(FLOW_OUT)/cts.inputs
-	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+	$(call run,cts,$(STAGE_OPENROAD) flow/cts.tcl)
 	@grep "FLW-0601" $(LOGS)/cts.log
 
 $(FLOW_OUT)/5_2_groute.odb: $(FLOW_OUT)/groute.inputs
-	$(call run,groute,$(OPENROAD) flow/groute.tcl)
+	$(call run,groute,$(STAGE_OPENROAD) flow/groute.tcl)
 	@grep "FLW-070[14]" $(LOGS)/groute.log
 
 $(FLOW_OUT)/5_3_route.odb: $(FLOW_OUT)/droute.inputs
-	$(call run,droute,$(OPENROAD) flow/droute.tcl)
+	$(call run,droute,$(STAGE_OPENROAD) flow/droute.tcl)
 	@grep "FLW-0802" $(LOGS)/droute.log
 
 $(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/eco.inputs
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco,$(STAGE_OPENROAD) flow/eco.tcl)
 	@grep "FLW-100[1-4]" $(LOGS)/eco.log
 
 # 6_final.odb, .def and .v come with the gds
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/finish.inputs
-	$(call run,finish,PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
+	$(call run,finish,PYTHON_EXE=$(PYTHON_EXE) $(STAGE_OPENROAD) flow/finish.tcl)
 
 # wires that meet a pin away from its access points, a report on the routed database
 pin-contacts: $(FLOW_OUT)/5_3_route.odb

@@ -38,12 +38,12 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/synth.inputs
 
 $(ECO_FLOW)/5_4_eco.odb: $(ECO_FLOW)/eco.inputs
 	$(call run,eco,FLOW_OUT=$(ECO_FLOW) ECO_START_DB=$(FLOW_OUT)/6_final.odb ECO_NETLIST=$(ECO_FLOW)/1_synth.v \
-	  ECO_BASE_NETLIST=$(FLOW_OUT)/1_synth.v $(OPENROAD) flow/eco1.tcl,$(ECO_LOGS))
+	  ECO_BASE_NETLIST=$(FLOW_OUT)/1_synth.v $(STAGE_OPENROAD) flow/eco1.tcl,$(ECO_LOGS))
 	@grep "FLW-110[0-9]" $(ECO_LOGS)/eco.log
 
 # 6_final.odb, .def and .v come with the gds
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/finish.inputs
-	$(call run,finish,FLOW_OUT=$(ECO_FLOW) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl,$(ECO_LOGS))
+	$(call run,finish,FLOW_OUT=$(ECO_FLOW) PYTHON_EXE=$(PYTHON_EXE) $(STAGE_OPENROAD) flow/finish.tcl,$(ECO_LOGS))
 
 # views and own checks of the ECO level
 # A make of its own runs the hand-off rules and the own checks on the ECO's folders and
