@@ -145,19 +145,50 @@ include flow/back_end.mk
 include flow/checks.mk
 include flow/handoff.mk
 
-# every own check runs, and sign-off after them, whatever the earlier ones gave;
-# RECORD=--record renews runs/signoff.csv, which is then committed. RELEASE=--release adds a
-# second sign-off under the release bars, in a folder of its own, since the sign-off takes
-# --record and --release only in separate runs and the release compares with the record.
+# A level's views and own checks run one by one and its sign-off after them, each whatever the
+# earlier ones gave, and the level fails if any of them failed. RECORD=--record renews the
+# level's rows of runs/signoff.csv, which is then committed. RELEASE=--release adds a second
+# sign-off under the release bars, in a folder of its own, since the sign-off takes --record
+# and --release only in separate runs and the release compares with the record.
+# Arguments: level, make of one step, steps, sign-off command, sign-off and release folders.
 RECORD ?=
 RELEASE ?=
 OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-starts check-feed check-ports check-abstract
+
+define check_level
+	@failed=""; \
+	for check in $(3); do \
+	  $(2) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1) failed:$$failed"; exit 1; fi
+endef
+
+define sign_off_level
+	@failed=""; \
+	for check in $(3); do \
+	  $(2) $$check || failed="$$failed $$check"; \
+	done; \
+	$(4) $(RECORD) --out $(SIGNOFF_OUT)/$(5) || failed="$$failed signoff"; \
+	if [ -n "$(RELEASE)" ]; then \
+	  $(4) $(RELEASE) --out $(SIGNOFF_OUT)/$(6) || failed="$$failed release"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "$(1) failed:$$failed"; exit 1; fi
+endef
 
 # tools of the run, since a database repeats only with the same tool versions
 TOOL_VERSIONS := $(BUILD)/tool_versions.txt
 
 tool-versions:
 	PYTHON_EXE=$(PYTHON_EXE) sh scripts/tool_versions.sh $(TOOL_VERSIONS)
+
+# A later level's views and own checks run in a make of its own on the level's folders and
+# sources. It must not remake the level's final database by release 1.0's stage rules, which
+# its FLOW_OUT would select, so that file is given as old. The floorplan check compares with
+# release 1.0's floorplan, without the channel room for hold buffers that a routed database
+# has used. Arguments: build folder, design file, sign-off configuration.
+eco_level_make = $(MAKE) --no-print-directory -o $(1)/flow/6_final.gds BUILD=$(1) FLOW_OUT=$(1)/flow \
+  PLATFORM_OUT=$(PLATFORM_OUT) DESIGN_JSON=$(2) SIGNOFF_CONFIG=$(3) \
+  PLACED_DB=$(1)/flow/6_final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb FLOORPLAN_ROUTED=1 THREADS=$(THREADS)
 
 include flow/eco1.mk
 
@@ -170,16 +201,12 @@ include flow/eco1.mk
 signoff: tool-versions finish
 	@$(MAKE) --no-print-directory -k -j 2 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff THREADS=$(THREADS)
 
+# The own checks' makes are named through a variable, so that make -n prints this recipe
+# instead of running the sign-off.
+LEVEL_MAKE := $(MAKE) --no-print-directory THREADS=$(THREADS)
+
 signoff-iseo_dss: finish
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
-	done; \
-	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
-	if [ -n "$(RELEASE)" ]; then \
-	  $(SIGNOFF) $(RELEASE) --out $(SIGNOFF_OUT)/release || failed="$$failed release"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "iseo_dss failed:$$failed"; exit 1; fi
+	$(call sign_off_level,iseo_dss,$(LEVEL_MAKE),$(OWN_CHECKS),$(SIGNOFF),iseo_dss,release)
 
 clean:
 	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD) $(TOOL_VERSIONS)

@@ -3,6 +3,10 @@
 KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds
 PYTHON_EXE ?= python3
 
+# every release's finish stage, on its own ECO or routed database
+FINISH_INPUTS = flow/finish.tcl flow/finish_gds.py $(COMMON) $(KIT_GDS)
+FINISH_TOOLS = $(shell openroad -version) $(shell klayout -v)
+
 scan-stitch: $(FLOW_OUT)/4_scan.odb
 cts: $(FLOW_OUT)/5_1_cts.odb
 groute: $(FLOW_OUT)/5_2_groute.odb
@@ -27,7 +31,7 @@ $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/5_3_route.odb FORCE
 	$(call stamp,flow/eco.tcl flow/pin_contacts.tcl $(COMMON) $<,$(shell openroad -version))
 
 $(FLOW_OUT)/finish.inputs: $(FLOW_OUT)/5_4_eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/finish_gds.py $(COMMON) $(KIT_GDS) $<,$(shell openroad -version) $(shell klayout -v))
+	$(call stamp,$(FINISH_INPUTS) $<,$(FINISH_TOOLS))
 
 # stages
 $(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/scan_stitch.inputs

@@ -1,4 +1,4 @@
-.PHONY: eco1-sources eco1-synth eco1 eco1-finish eco1-handoff eco1-checks eco1-signoff eco1-bench eco1-ci-signoff
+.PHONY: eco1-sources eco1-synth eco1 eco1-finish eco1-handoff eco1-checks eco1-signoff eco1-bench eco1-ci-signoff eco1-early
 
 # release 1.1 is a functional ECO on release 1.0's final database; its sources are release
 # 1.0's with the patches in eco/ applied to a copy
@@ -26,7 +26,7 @@ $(ECO_FLOW)/eco.inputs: $(ECO_FLOW)/1_synth.v $(FLOW_OUT)/6_final.gds FORCE
 	$(call stamp,flow/eco1.tcl flow/eco1_diff.py flow/eco.tcl flow/pin_contacts.tcl $(COMMON) $(FLOW_OUT)/6_final.odb $(ECO_FLOW)/1_synth.v $(FLOW_OUT)/1_synth.v,$(shell openroad -version))
 
 $(ECO_FLOW)/finish.inputs: $(ECO_FLOW)/5_4_eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/finish_gds.py $(COMMON) $(KIT_GDS) $<,$(shell openroad -version) $(shell klayout -v))
+	$(call stamp,$(FINISH_INPUTS) $<,$(FINISH_TOOLS))
 
 # stages
 $(ECO_SRC)/design.json: $(ECO_BUILD)/sources.inputs
@@ -46,12 +46,7 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/finish.inputs
 	$(call run,finish,FLOW_OUT=$(ECO_FLOW) PYTHON_EXE=$(PYTHON_EXE) $(STAGE_OPENROAD) flow/finish.tcl,$(ECO_LOGS))
 
 # views and own checks of the ECO level
-# A make of its own runs the hand-off rules and the own checks on the ECO's folders and
-# sources. It must not remake the ECO's final database by release 1.0's stage rules, which
-# its FLOW_OUT would select, so that file is given as old.
-ECO_LEVEL := $(MAKE) --no-print-directory -o $(ECO_FLOW)/6_final.gds BUILD=$(ECO_BUILD) FLOW_OUT=$(ECO_FLOW) \
-  PLATFORM_OUT=$(PLATFORM_OUT) DESIGN_JSON=$(ECO_SRC)/design.json SIGNOFF_CONFIG=$(ECO_CONFIG) \
-  PLACED_DB=$(ECO_FLOW)/6_final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb FLOORPLAN_ROUTED=1 THREADS=$(THREADS)
+ECO_LEVEL := $(call eco_level_make,$(ECO_BUILD),$(ECO_SRC)/design.json,$(ECO_CONFIG))
 
 eco1-handoff: $(ECO_FLOW)/6_final.gds
 	$(ECO_LEVEL) handoff
@@ -66,23 +61,11 @@ $(ECO_CHECKS): eco1-%:
 
 # every own check of the ECO level, whatever the earlier ones gave
 eco1-checks: $(ECO_FLOW)/6_final.gds
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(ECO_LEVEL) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "iseo_dss_eco1 failed:$$failed"; exit 1; fi
+	$(call check_level,iseo_dss_eco1,$(ECO_LEVEL),$(OWN_CHECKS))
 
 # views, own checks and sign-off of the ECO level, as for release 1.0, in folders of its own
 eco1-signoff: $(ECO_FLOW)/6_final.gds
-	@failed=""; \
-	for check in handoff $(OWN_CHECKS); do \
-	  $(ECO_LEVEL) $$check || failed="$$failed $$check"; \
-	done; \
-	$(ECO_SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/iseo_dss_eco1 || failed="$$failed signoff"; \
-	if [ -n "$(RELEASE)" ]; then \
-	  $(ECO_SIGNOFF) $(RELEASE) --out $(SIGNOFF_OUT)/release_eco1 || failed="$$failed release"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "iseo_dss_eco1 failed:$$failed"; exit 1; fi
+	$(call sign_off_level,iseo_dss_eco1,$(ECO_LEVEL),handoff $(OWN_CHECKS),$(ECO_SIGNOFF),iseo_dss_eco1,release_eco1)
 
 # checks on the patched sources alone
 eco1-bench: $(ECO_SRC)/design.json
@@ -90,3 +73,7 @@ eco1-bench: $(ECO_SRC)/design.json
 
 eco1-ci-signoff: $(ECO_SRC)/design.json
 	$(ECO_SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_eco1
+
+# early sign-off on the patched copy's synthesized netlist, since CI places no ECO level
+eco1-early: $(ECO_FLOW)/1_synth.v
+	$(ECO_SIGNOFF) --early $< --out $(SIGNOFF_OUT)/early_eco1
