@@ -125,14 +125,16 @@ mutants:
 ci-signoff:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
-# the ECO level checks its final database against release 1.0's floorplan
+# ECO levels check their final database against release 1.0's floorplan, release 1.2 also its
+# spare islands
 PLACED_DB ?= $(FLOW_OUT)/4_place.odb
 FLOORPLAN_DB ?= $(FLOW_OUT)/2_floorplan.odb
 FLOORPLAN_ROUTED ?=
+FLOORPLAN_SPARES ?=
 
 check-floorplan: $(PLACED_DB)
 	@mkdir -p $(LOGS)
-	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) \
+	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) FLOORPLAN_SPARES=$(FLOORPLAN_SPARES) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -n 40 $(LOGS)/check_floorplan.log; exit 1; }
 
 ci: ci-signoff early check-floorplan
@@ -191,15 +193,18 @@ eco_level_make = $(MAKE) --no-print-directory -o $(1)/flow/6_final.gds BUILD=$(1
   PLACED_DB=$(1)/flow/6_final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb FLOORPLAN_ROUTED=1 THREADS=$(THREADS)
 
 include flow/eco1.mk
+include flow/eco2.mk
 
 .PHONY: signoff-iseo_dss tool-versions
 
-# Release 1.0's checks and sign-off run beside the ECO level's chain, which needs only release
-# 1.0's synthesis and final database. Each side runs to its end, so that every failure is
-# reported, and the make fails if either side failed. Release 1.0's database is given as old
-# there, since it is made above and two makes must not rewrite its stamps at once.
+# Each level's checks and sign-off run beside the next level's stages, which need only the
+# level's final database (and release 1.0's synthesis): release 1.0's beside release 1.1's
+# synthesis, ECO stage and finish, release 1.1's beside release 1.2's. Each side runs to its
+# end, so that every failure is reported, and the make fails if any side failed. Release 1.0's
+# database is given as old there, since it is made above and two makes must not rewrite its
+# stamps at once.
 signoff: tool-versions finish
-	@$(MAKE) --no-print-directory -k -j 2 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory -k -j 3 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff eco2-signoff THREADS=$(THREADS)
 
 # The own checks' makes are named through a variable, so that make -n prints this recipe
 # instead of running the sign-off.
@@ -209,6 +214,6 @@ signoff-iseo_dss: finish
 	$(call sign_off_level,iseo_dss,$(LEVEL_MAKE),$(OWN_CHECKS),$(SIGNOFF),iseo_dss,release)
 
 clean:
-	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD) $(TOOL_VERSIONS)
+	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD) $(ECO2_BUILD) $(TOOL_VERSIONS)
 
 FORCE:
