@@ -175,7 +175,8 @@ Known weaknesses:
   from synthesis through the ECO stage, fill, GDS and the sign-off's figures,
   apart from date stamps (R17), and two at four threads were identical to
   detailed route (R14). Other thread counts give other databases, so a result
-  is repeated only at the thread count of its run.
+  is repeated only at the thread count of its run, and make now runs every
+  stage at 8 threads.
 
 ## Layout of the repository
 
@@ -186,10 +187,11 @@ Known weaknesses:
 | `eco/` | release 1.1's RTL and testbench changes as patches, which make applies to a copy of release 1.0's sources |
 | `model/` | Murphi models of the request and return messages and of the tag pipeline |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the shared interface budgets |
-| `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage, and release 1.1's ECO stage (`eco1.tcl`, `eco1_diff.py`, `eco1.mk`) |
-| `signoff/` | sign-off configurations of both levels, their shared settings, locked limits and the list of open items |
-| `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, random start states, scan shift, Vt share, clock tree, GDS layers, feed points, port lists, timing abstract, drop and SRAM power figures, wire contacts on pins, layout picture |
+| `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage, release 1.1's ECO stage (`eco1.tcl`, `eco1_diff.py`, `eco1.mk`), and release 1.2's spare-island table and make rules (`spares.tcl`, `eco2.mk`) |
+| `signoff/` | sign-off configurations of the three levels, their shared settings, locked limits and the list of open items |
+| `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, random start states, scan shift, Vt share, clock tree, GDS layers, feed points, port lists, timing abstract, drop and SRAM power figures, wire contacts on pins, layout picture, layout digest, spare list, tool versions |
 | `tests/` | each own check run on a bad input |
+| `views/` | committed digest of release 1.2's placed cells and GDS layers |
 | `doc/` | plan, interface, design review, models, integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and `signoff.csv`, the recorded sign-off figures |
 
@@ -212,7 +214,10 @@ power-on run from 60 random start states, each with its run on a damaged RTL
 copy, the early sign-off on the placed database, the floorplan
 check and that check's run on a damaged database. The same sign-off checks and
 the four-state run on the ECO's patched copy (`signoff/iseo_dss_eco1.toml`) run
-beside those later steps. Its last line is `N passed, N failed`.
+beside those later steps, and so does the early sign-off of both ECO levels
+(`iseo_dss_eco1` and `iseo_dss_eco2`) on the patched copy's synthesized netlist.
+An early step passes only with SIGNOFF PARTIAL and no failed check. Its last
+line is `N passed, N failed`.
 
 Single steps:
 
@@ -230,7 +235,8 @@ Single steps:
     make pin-contacts       # wires that meet a pin in a gcell without its access points, on the routed database
     make finish             # fill, GDS, DEF and netlist
     make handoff            # hand-off views in build/handoff: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
-    make signoff            # to GDS, every own check, the hand-off views and the whole sign-off of release 1.0, and beside its checks the ECO level's synthesis, ECO stage, views, own checks and sign-off (176 minutes at 8 threads in run R20 on this machine)
+    make signoff            # tool versions, then each release to GDS with its views, own checks and sign-off, each level's checks beside the next level's stages (two levels took 176 minutes at 8 threads in R20; three are estimated at about 3.5 hours)
+    make tool-versions      # versions of every tool in build/tool_versions.txt, which make signoff writes first
     make tests-bad          # each own check on a bad input
     make eco1-sources       # release 1.0's design.json, rtl/ and tb/ with the patches in eco/, in build/eco1/src
     make eco1-synth         # synthesis of the patched copy with the release's synthesis script
@@ -242,13 +248,30 @@ Single steps:
     make eco1-bench         # lock, design and bench checks of the sign-off on the patched copy
     make eco1-ci-signoff    # CI's sign-off checks on the patched copy
     make eco1-signoff       # the ECO level's views, own checks and sign-off
+    make eco1-early         # early sign-off of iseo_dss_eco1 on the patched copy's netlist
+    make eco2               # release 1.2's ECO stage, spare islands on release 1.1's final database
+    make eco2-finish        # fill, GDS, DEF and netlist of release 1.2
+    make eco2-handoff       # hand-off views of release 1.2 in build/eco2/handoff, with the spare list
+    make eco2-spares        # spare list build/eco2/handoff/iseo_dss_spares.txt
+    make eco2-digest        # digest of release 1.2's placed cells and GDS layers, build/eco2/flow/layout_digest.txt
+    make eco2-check-scan    # one own check on release 1.2, named as for release 1.0
+    make eco2-checks        # every own check on release 1.2
+    make eco2-early         # early sign-off of iseo_dss_eco2 on the patched copy's netlist
+    make eco2-signoff       # release 1.2's views, spare list, digest, own checks and sign-off
 
 `make signoff RECORD=--record` also renews `runs/signoff.csv`, and
-`RELEASE=--release` applies the sign-off's release bars. Both levels record
-into that file, each under its own name (`iseo_dss` and `iseo_dss_eco1`), and a
-recording run renews only its own level's rows. Release 1.0's sign-off writes to
-`build/signoff/iseo_dss` and `build/signoff/release`, the ECO level's to
-`build/signoff/iseo_dss_eco1` and `build/signoff/release_eco1`. Each stage is redone
-only when the content of its inputs changes. `build/` holds every result and can be
+`RELEASE=--release` applies the sign-off's release bars. Every level records
+into that file under its own name (`iseo_dss`, `iseo_dss_eco1` and
+`iseo_dss_eco2`), and a recording run renews only its own level's rows. Release
+1.0's sign-off writes to `build/signoff/iseo_dss` and `build/signoff/release`,
+release 1.1's to `build/signoff/iseo_dss_eco1` and `build/signoff/release_eco1`,
+and release 1.2's to `build/signoff/iseo_dss_eco2` and
+`build/signoff/release_eco2`. Each stage is redone only when the content of its
+inputs changes, and every stage up to a release's final database runs at 8
+threads whatever `THREADS` says, which sets only the checks, views and sign-off.
+Release 1.2's sign-off compares `views/iseo_dss_eco2.digest` with the digest of
+the database just built. After a release run that changes the layout, the
+committed digest is renewed by `make eco2-digest` and a copy of
+`build/eco2/flow/layout_digest.txt`. `build/` holds every result and can be
 removed at any time. The hand-off views and what each rests on are described in
 the integration notes.
