@@ -20,6 +20,12 @@ KIT := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 SIGNOFF := signoff run signoff/iseo_dss.toml -j $(THREADS) -D flow=$(FLOW_OUT)
 
+# Every stage up to a release's final database runs at exactly 8 threads, whatever THREADS says,
+# because a database repeats only at the thread count of its build and the releases were built
+# at 8. THREADS sets the checks, views and sign-off.
+override STAGE_THREADS := 8
+STAGE_OPENROAD := THREADS=$(STAGE_THREADS) openroad -exit -no_init -threads $(STAGE_THREADS)
+
 # the bench passes, so mutants run too
 CI_CHECKS := lock,design,bench,mutants,coverage
 
@@ -88,16 +94,16 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.inputs
 	@cat $(REPORTS)/synth_area.txt
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.inputs
-	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run,floorplan,$(STAGE_OPENROAD) flow/floorplan.tcl)
 
 $(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/scan.inputs
-	$(call run,scan,$(OPENROAD) flow/scan_swap.tcl)
+	$(call run,scan,$(STAGE_OPENROAD) flow/scan_swap.tcl)
 
 $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/pdn.inputs
-	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+	$(call run,pdn,$(STAGE_OPENROAD) flow/pdn.tcl)
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/place.inputs
-	$(call run,place,$(OPENROAD) flow/place.tcl)
+	$(call run,place,$(STAGE_OPENROAD) flow/place.tcl)
 
 # cells by unit
 count: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/4_place.odb
@@ -141,37 +147,73 @@ include flow/back_end.mk
 include flow/checks.mk
 include flow/handoff.mk
 
-# every own check runs, and sign-off after them, whatever the earlier ones gave;
-# RECORD=--record renews runs/signoff.csv, which is then committed. RELEASE=--release adds a
-# second sign-off under the release bars, in a folder of its own, since the sign-off takes
-# --record and --release only in separate runs and the release compares with the record.
+# A level's views and own checks run one by one and its sign-off after them, each whatever the
+# earlier ones gave, and the level fails if any of them failed. RECORD=--record renews the
+# level's rows of runs/signoff.csv, which is then committed. RELEASE=--release adds a second
+# sign-off under the release bars, in a folder of its own, since the sign-off takes --record
+# and --release only in separate runs and the release compares with the record.
+# Arguments: level, make of one step, steps, sign-off command, sign-off and release folders.
 RECORD ?=
 RELEASE ?=
 OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-starts check-feed check-ports check-abstract
 
+define check_level
+	@failed=""; \
+	for check in $(3); do \
+	  $(2) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1) failed:$$failed"; exit 1; fi
+endef
+
+define sign_off_level
+	@failed=""; \
+	for check in $(3); do \
+	  $(2) $$check || failed="$$failed $$check"; \
+	done; \
+	$(4) $(RECORD) --out $(SIGNOFF_OUT)/$(5) || failed="$$failed signoff"; \
+	if [ -n "$(RELEASE)" ]; then \
+	  $(4) $(RELEASE) --out $(SIGNOFF_OUT)/$(6) || failed="$$failed release"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "$(1) failed:$$failed"; exit 1; fi
+endef
+
+# tools of the run, since a database repeats only with the same tool versions
+TOOL_VERSIONS := $(BUILD)/tool_versions.txt
+
+tool-versions:
+	PYTHON_EXE=$(PYTHON_EXE) sh scripts/tool_versions.sh $(TOOL_VERSIONS)
+
+# A later level's views and own checks run in a make of its own on the level's folders and
+# sources. It must not remake the level's final database by release 1.0's stage rules, which
+# its FLOW_OUT would select, so that file is given as old. The floorplan check compares with
+# release 1.0's floorplan, without the channel room for hold buffers that a routed database
+# has used. Arguments: build folder, design file, sign-off configuration.
+eco_level_make = $(MAKE) --no-print-directory -o $(1)/flow/6_final.gds BUILD=$(1) FLOW_OUT=$(1)/flow \
+  PLATFORM_OUT=$(PLATFORM_OUT) DESIGN_JSON=$(2) SIGNOFF_CONFIG=$(3) \
+  PLACED_DB=$(1)/flow/6_final.odb FLOORPLAN_DB=$(FLOW_OUT)/2_floorplan.odb FLOORPLAN_ROUTED=1 THREADS=$(THREADS)
+
 include flow/eco1.mk
+include flow/eco2.mk
 
-.PHONY: signoff-iseo_dss
+.PHONY: signoff-iseo_dss tool-versions
 
-# Release 1.0's checks and sign-off run beside the ECO level's chain, which needs only release
-# 1.0's synthesis and final database. Each side runs to its end, so that every failure is
-# reported, and the make fails if either side failed. Release 1.0's database is given as old
-# there, since it is made above and two makes must not rewrite its stamps at once.
-signoff: finish
-	@$(MAKE) --no-print-directory -k -j 2 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff THREADS=$(THREADS)
+# Each level's checks and sign-off run beside the next level's stages, which need only the
+# level's final database (and release 1.0's synthesis): release 1.0's beside release 1.1's
+# synthesis, ECO stage and finish, release 1.1's beside release 1.2's. Each side runs to its
+# end, so that every failure is reported, and the make fails if any side failed. Release 1.0's
+# database is given as old there, since it is made above and two makes must not rewrite its
+# stamps at once.
+signoff: tool-versions finish
+	@$(MAKE) --no-print-directory -k -j 3 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff eco2-signoff THREADS=$(THREADS)
+
+# The own checks' makes are named through a variable, so that make -n prints this recipe
+# instead of running the sign-off.
+LEVEL_MAKE := $(MAKE) --no-print-directory THREADS=$(THREADS)
 
 signoff-iseo_dss: finish
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || failed="$$failed $$check"; \
-	done; \
-	$(SIGNOFF) $(RECORD) --out $(SIGNOFF_OUT)/iseo_dss || failed="$$failed signoff"; \
-	if [ -n "$(RELEASE)" ]; then \
-	  $(SIGNOFF) $(RELEASE) --out $(SIGNOFF_OUT)/release || failed="$$failed release"; \
-	fi; \
-	if [ -n "$$failed" ]; then echo "iseo_dss failed:$$failed"; exit 1; fi
+	$(call sign_off_level,iseo_dss,$(LEVEL_MAKE),$(OWN_CHECKS),$(SIGNOFF),iseo_dss,release)
 
 clean:
-	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD)
+	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD) $(ECO2_BUILD) $(TOOL_VERSIONS)
 
 FORCE:
