@@ -281,3 +281,14 @@ the configuration's ``except`` list with the 54 spare flops, after which
 ceiling of 512. ``record`` needs a recording run. The abstract check on the
 trial's views gave worst differences of 1.16, 0.71 and 0.51 ps at SS, TT and
 FF, as release 1.1's did.
+
+Make-driven trial
+-----------------
+
+``make eco2-finish eco2-digest THREADS=8`` then ran on a clean clone of commit
+``87d605e`` with a copy of R20's build folder. Make redid nothing of releases
+1.0 and 1.1, ran the ECO stage (21 minutes, beside a CI run) and finish, and
+wrote the layout digest. The stage printed the same lines as trial 1, both its
+``5_4_eco.odb`` and ``6_final.odb`` are byte-identical to trial 1's, and the
+digest equals the committed ``views/iseo_dss_eco2.digest`` (625,173 placed
+cells with fill, 38 GDS layers), which was written from trial 1's database.
