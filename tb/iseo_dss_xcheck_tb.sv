@@ -93,9 +93,18 @@ module iseo_dss_xcheck_tb;
   integer beats = 0;
   integer requests = 0;
   integer wait_count = 0;
+  integer chain_unknown = 0;
   integer i;
   integer k;
   integer m;
+
+  // In a final netlist each chain output is the last flop of its chain, which may be a data
+  // register without reset, so +stitched_chains counts its unknown cycles instead of failing.
+  reg          stitched_chains = 1'b0;
+
+  initial begin
+    stitched_chains = $test$plusargs("stitched_chains");
+  end
 
   reg          return_valid [0:RETURN_DELAY - 1];
   reg  [4:0]   return_tag [0:RETURN_DELAY - 1];
@@ -125,7 +134,10 @@ module iseo_dss_xcheck_tb;
     if (core_reset_cycle != 0 && core_cycle - core_reset_cycle >= GRACE) begin
       if (^{rdreq_valid, rec_tvalid} === 1'bx) report("rdreq_valid or rec_tvalid");
       if (rec_tvalid !== 1'b0 && ^{rec_tlast, rec_tkeep} === 1'bx) report("rec_tlast or rec_tkeep");
-      if (^scan_core_out === 1'bx) report("scan_core_out");
+      if (^scan_core_out === 1'bx) begin
+        if (stitched_chains) chain_unknown = chain_unknown + 1;
+        else report("scan_core_out");
+      end
       if (rdreq_valid === 1'b1 && ^{rdreq_addr, rdreq_tag} === 1'bx) report("rdreq_addr or rdreq_tag");
       if (rec_tvalid === 1'b1) begin
         for (k = 0; k < 32; k = k + 1) begin
@@ -143,7 +155,10 @@ module iseo_dss_xcheck_tb;
     end
     if (apb_reset_cycle != 0 && apb_cycle - apb_reset_cycle >= GRACE) begin
       if (^{apb_pready, apb_pslverr} === 1'bx) report("apb_pready or apb_pslverr");
-      if (^scan_apb_out === 1'bx) report("scan_apb_out");
+      if (^scan_apb_out === 1'bx) begin
+        if (stitched_chains) chain_unknown = chain_unknown + 1;
+        else report("scan_apb_out");
+      end
       if (apb_pready === 1'b1 && !apb_pwrite && ^apb_prdata === 1'bx) report("apb_prdata");
     end
   end
@@ -247,6 +262,9 @@ module iseo_dss_xcheck_tb;
     #200.0;
     $display("%0.3f ns XCHECK %0d requests, %0d beats, %0d ends of round, %0d unknown values",
              $realtime, requests, beats, ends_of_round, errors);
+    if (stitched_chains) begin
+      $display("XCHECK %0d cycles with an unknown chain output, not judged", chain_unknown);
+    end
     if (errors == 0 && ends_of_round > 0 && requests > 0) begin
       $display("XCHECK PASS");
     end else begin
