@@ -1,13 +1,13 @@
 #!/bin/sh
 # usage: scripts/reset_starts.sh [number of start states] [directory of files that replace the RTL files of the same name]
-# DESIGN_JSON names another design file, whose folder holds its tb/models, and STARTS_OUT another work folder
+# DESIGN_JSON names another design file, whose folder holds its tb/models, STARTS_OUT another work
+# folder, and NETLIST a final netlist that replaces the RTL
 set -eu
 cd "$(dirname "$0")/.."
 
 starts=${1:-60}
 replace=${2:-}
 out=${STARTS_OUT:-build/reset_starts}
-cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 case $starts in
   '' | *[!0-9]* | 0)
     echo "STARTS FAIL: the number of start states must be a positive integer"
@@ -17,21 +17,30 @@ esac
 rm -rf "$out"
 mkdir -p "$out/runs"
 
-if [ ! -f "$cells" ]; then
-  echo "STARTS FAIL: no cell models at $cells"
-  exit 1
-fi
-
 design=${DESIGN_JSON:-design.json}
 bench=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 files=$(sh scripts/rtl_files.sh "$replace")
 
+# cell models
+if [ -n "${NETLIST:-}" ]; then
+  if ! cells=$(python3 scripts/netlist_models.py verilator "$files" "$(dirname "$design")/tb/models" "$out/cells"); then
+    echo "STARTS FAIL: no cell models for the netlist $files"
+    exit 1
+  fi
+else
+  cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  if [ ! -f "$cells" ]; then
+    echo "STARTS FAIL: no cell models at $cells"
+    exit 1
+  fi
+fi
+
 # The bench's largest generated file takes about nine minutes to compile at -O1, so the
 # model is built at -O0; the runs are short enough that the slower model does not matter.
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! timeout 1800 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
      --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j "${THREADS:-4}" -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
      --Mdir "$out/obj" --top-module iseo_dss_tb -o bench \
-     "$cells" "$(dirname "$design")"/tb/models/*.sv $files $bench > "$out/build.log" 2>&1; then
+     $cells "$(dirname "$design")"/tb/models/*.sv $files $bench > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "STARTS FAIL: verilator could not build the bench"
   exit 1
@@ -52,4 +61,8 @@ if [ "$failed" -gt 0 ]; then
   echo "STARTS FAIL: $failed of $starts start states"
   exit 1
 fi
-echo "STARTS PASS: $starts start states"
+if [ -n "${NETLIST:-}" ]; then
+  echo "STARTS PASS: $starts start states of $files, judged by the bench alone since the RTL's assertions are not in a netlist"
+else
+  echo "STARTS PASS: $starts start states"
+fi
