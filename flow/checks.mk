@@ -40,10 +40,13 @@ check-count: $(FLOW_OUT)/6_final.gds
 	  $(OPENROAD) scripts/count_cells.tcl > $(LOGS)/check_count.log 2>&1 || { tail -n 3 $(LOGS)/check_count.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_count.log
 
-# four-state Icarus run of the rtl
-check-xcheck:
-	DESIGN_JSON=$(DESIGN_JSON) XCHECK_OUT=$(BUILD)/xcheck bash scripts/xcheck.sh
+# four-state Icarus run of the rtl, or of the final netlist that NETLIST names
+NETLIST ?=
+
+check-xcheck: $(NETLIST)
+	DESIGN_JSON=$(DESIGN_JSON) XCHECK_OUT=$(BUILD)/xcheck$(if $(NETLIST),_netlist) NETLIST=$(NETLIST) bash scripts/xcheck.sh
 
 # power-on of the core from random register and memory contents
-check-starts:
-	DESIGN_JSON=$(DESIGN_JSON) STARTS_OUT=$(BUILD)/reset_starts bash scripts/reset_starts.sh 60
+check-starts: $(NETLIST)
+	DESIGN_JSON=$(DESIGN_JSON) STARTS_OUT=$(BUILD)/reset_starts$(if $(NETLIST),_netlist) NETLIST=$(NETLIST) \
+	  bash scripts/reset_starts.sh 60
