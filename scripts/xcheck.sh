@@ -15,7 +15,7 @@ files=$(sh scripts/rtl_files.sh "$replace")
 if [ -n "${NETLIST:-}" ]; then
   rm -rf "$out/cells"
   if ! cells=$(python3 scripts/netlist_models.py icarus "$files" "$sources/tb/models" "$out/cells"); then
-    echo "XCHECK FAIL: no cell models for the netlist $files"
+    echo "XCHECK FAIL: the netlist $files lacks a cell model or has a scan port off the chains"
     exit 1
   fi
   plusargs=+stitched_chains
