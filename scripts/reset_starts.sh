@@ -24,7 +24,7 @@ files=$(sh scripts/rtl_files.sh "$replace")
 # cell models
 if [ -n "${NETLIST:-}" ]; then
   if ! cells=$(python3 scripts/netlist_models.py verilator "$files" "$(dirname "$design")/tb/models" "$out/cells"); then
-    echo "STARTS FAIL: no cell models for the netlist $files"
+    echo "STARTS FAIL: the netlist $files lacks a cell model or has a scan port off the chains"
     exit 1
   fi
 else
