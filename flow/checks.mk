@@ -1,4 +1,4 @@
-.PHONY: check-scan check-vt check-count check-xcheck check-starts tests-bad tests-bad-spares
+.PHONY: check-scan check-vt check-count check-xcheck check-starts tests-bad tests-bad-spares tests-bad-netlist
 
 check-scan: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(LOGS)
@@ -32,6 +32,13 @@ tests-bad: $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/6_final.gds handoff
 tests-bad-spares: $(PLACED_DB)
 	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(or $(FLOORPLAN_ROUTED),1) \
 	  FLOORPLAN_SPARES=$(or $(FLOORPLAN_SPARES),flow/spares.tcl) tests/check_floorplan_spares_bad.sh
+
+# the four-state and start-state runs on damaged copies of the final netlist that NETLIST
+# names, with the bench of DESIGN_JSON
+tests-bad-netlist: $(NETLIST)
+	@test -n "$(NETLIST)" || { echo "tests-bad-netlist: NETLIST must name a final netlist"; exit 1; }
+	DESIGN_JSON=$(DESIGN_JSON) NETLIST=$(NETLIST) tests/xcheck_bad.sh
+	DESIGN_JSON=$(DESIGN_JSON) NETLIST=$(NETLIST) tests/reset_starts_bad.sh
 
 # instances of the final database against the plan's 58,000
 check-count: $(FLOW_OUT)/6_final.gds
