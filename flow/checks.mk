@@ -1,4 +1,4 @@
-.PHONY: check-scan check-vt check-count check-xcheck check-starts tests-bad tests-bad-spares
+.PHONY: check-scan check-vt check-count check-xcheck check-starts tests-bad tests-bad-spares tests-bad-netlist
 
 check-scan: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(LOGS)
@@ -35,6 +35,13 @@ tests-bad-spares: $(PLACED_DB)
 	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(or $(FLOORPLAN_ROUTED),1) \
 	  FLOORPLAN_SPARES=$(or $(FLOORPLAN_SPARES),flow/spares.tcl) tests/check_floorplan_spares_bad.sh
 
+# the four-state and start-state runs on damaged copies of the final netlist that NETLIST
+# names, with the bench of DESIGN_JSON
+tests-bad-netlist: $(NETLIST)
+	@test -n "$(NETLIST)" || { echo "tests-bad-netlist: NETLIST must name a final netlist"; exit 1; }
+	DESIGN_JSON=$(DESIGN_JSON) NETLIST=$(NETLIST) tests/xcheck_bad.sh
+	DESIGN_JSON=$(DESIGN_JSON) NETLIST=$(NETLIST) tests/reset_starts_bad.sh
+
 # instances of the final database against the plan's 58,000
 check-count: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(LOGS)
@@ -42,10 +49,13 @@ check-count: $(FLOW_OUT)/6_final.gds
 	  $(OPENROAD) scripts/count_cells.tcl > $(LOGS)/check_count.log 2>&1 || { tail -n 3 $(LOGS)/check_count.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_count.log
 
-# four-state Icarus run of the rtl
-check-xcheck:
-	DESIGN_JSON=$(DESIGN_JSON) XCHECK_OUT=$(BUILD)/xcheck bash scripts/xcheck.sh
+# four-state Icarus run of the rtl, or of the final netlist that NETLIST names
+NETLIST ?=
+
+check-xcheck: $(NETLIST)
+	DESIGN_JSON=$(DESIGN_JSON) XCHECK_OUT=$(BUILD)/xcheck$(if $(NETLIST),_netlist) NETLIST=$(NETLIST) bash scripts/xcheck.sh
 
 # power-on of the core from random register and memory contents
-check-starts:
-	DESIGN_JSON=$(DESIGN_JSON) STARTS_OUT=$(BUILD)/reset_starts bash scripts/reset_starts.sh 60
+check-starts: $(NETLIST)
+	DESIGN_JSON=$(DESIGN_JSON) STARTS_OUT=$(BUILD)/reset_starts$(if $(NETLIST),_netlist) NETLIST=$(NETLIST) \
+	  bash scripts/reset_starts.sh 60
