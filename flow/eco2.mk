@@ -1,4 +1,4 @@
-.PHONY: eco2 eco2-finish eco2-handoff eco2-checks eco2-signoff eco2-digest eco2-spares eco2-early spare-list layout-digest
+.PHONY: eco2 eco2-finish eco2-handoff eco2-checks eco2-tests-bad eco2-signoff eco2-digest eco2-spares eco2-early spare-list layout-digest
 
 # release 1.2 adds spare-cell islands to release 1.1's final database, with no change of
 # function, so its sources are release 1.1's patched copy
@@ -42,8 +42,10 @@ $(FLOW_OUT)/layout_digest.txt: $(FINAL).def $(FINAL).gds scripts/layout_digest.p
 	$(PYTHON_EXE) scripts/layout_digest.py $(FINAL).def $(FINAL).gds $@
 
 # views, lists and own checks of release 1.2, in a make of its own as for release 1.1; the
-# floorplan check also holds the spare islands to their table
-ECO2_LEVEL := $(call eco_level_make,$(ECO2_BUILD),$(ECO_SRC)/design.json,$(ECO2_CONFIG)) FLOORPLAN_SPARES=flow/spares.tcl
+# floorplan check also holds the spare islands to their table, and the four-state and random
+# start runs take release 1.2's final netlist, since its sources are release 1.1's
+ECO2_LEVEL := $(call eco_level_make,$(ECO2_BUILD),$(ECO_SRC)/design.json,$(ECO2_CONFIG)) FLOORPLAN_SPARES=flow/spares.tcl \
+  NETLIST=$(ECO2_FLOW)/6_final.v
 
 eco2-handoff: $(ECO2_FLOW)/6_final.gds
 	$(ECO2_LEVEL) handoff spare-list
@@ -57,8 +59,7 @@ eco2-digest: $(ECO2_FLOW)/6_final.gds
 # one own check, such as make eco2-check-scan
 ECO2_CHECKS := $(addprefix eco2-,$(OWN_CHECKS))
 .PHONY: $(ECO2_CHECKS)
-eco2-check-xcheck eco2-check-starts: $(ECO_SRC)/design.json
-$(filter-out eco2-check-xcheck eco2-check-starts,$(ECO2_CHECKS)): $(ECO2_FLOW)/6_final.gds
+$(ECO2_CHECKS): $(ECO_SRC)/design.json $(ECO2_FLOW)/6_final.gds
 $(ECO2_CHECKS): eco2-%:
 	$(ECO2_LEVEL) $*
 
@@ -66,10 +67,17 @@ $(ECO2_CHECKS): eco2-%:
 eco2-checks: $(ECO2_FLOW)/6_final.gds
 	$(call check_level,iseo_dss_eco2,$(ECO2_LEVEL),$(OWN_CHECKS))
 
+# the floorplan check's spare rules and the netlist runs, each on damaged copies of release
+# 1.2's database and netlist
+ECO2_TESTS_BAD := tests-bad-spares tests-bad-netlist
+
+eco2-tests-bad: $(ECO_SRC)/design.json $(ECO2_FLOW)/6_final.gds
+	$(call check_level,iseo_dss_eco2,$(ECO2_LEVEL),$(ECO2_TESTS_BAD))
+
 # The digest is made before the sign-off, whose rebuilt check compares it with the committed
 # one, views/iseo_dss_eco2.digest.
 eco2-signoff: $(ECO2_FLOW)/6_final.gds
-	$(call sign_off_level,iseo_dss_eco2,$(ECO2_LEVEL),handoff spare-list layout-digest $(OWN_CHECKS),$(ECO2_SIGNOFF),iseo_dss_eco2,release_eco2)
+	$(call sign_off_level,iseo_dss_eco2,$(ECO2_LEVEL),handoff spare-list layout-digest $(OWN_CHECKS) $(ECO2_TESTS_BAD),$(ECO2_SIGNOFF),iseo_dss_eco2,release_eco2)
 
 # early sign-off on release 1.1's synthesized netlist, as for release 1.1
 eco2-early: $(ECO_FLOW)/1_synth.v
