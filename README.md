@@ -19,6 +19,42 @@ scale.
 
 ## Status
 
+Release 1.2 adds 27 islands of spare cells (540 cells: 54 scan flops, 432
+gates and buffers, 54 tie cells) to release 1.1's final database as a
+layout-only change with no change of function (plan, Release 1.2), so that a
+fault found after tape-out can be fixed in metal alone. Its ECO stage is
+`flow/eco2.tcl` with the island table `flow/spares.tcl`, and it is signed off
+as level `iseo_dss_eco2` with release 1.0's limits. Its code is commit
+`6826806`. The plan (run record R21) derives the spare set, the islands, the
+reach and the ceilings, and its trial on R20's database gave every figure
+below. On that trial the sign-off passed every check that judges layout,
+timing and function, a make-driven trial rebuilt the trial's databases
+byte-identical, and every own check passed. Release 1.2's release run, a
+clean `make signoff THREADS=8 RECORD=--record RELEASE=--release` of commit
+`6826806` that builds and signs off all three levels, was started at 16:04 UTC
+as run R22 and has not ended, so release 1.2 is **not signed off yet**.
+
+| Figure | Release 1.1 (R20) | Release 1.2 (trial, R21) |
+|---|---|---|
+| setup at SS | +12.7 ps | +14.7 ps |
+| hold at FF | +7.8 ps | +7.9 ps (scan links from +10.9 ps) |
+| `core_clk` insertion and skew at SS (own report) | 308.1 ps, 67.4 ps | 308.6 ps, 67.1 ps |
+| `apb_clk` insertion and skew at SS (own report) | 142.0 ps, 30.6 ps | 142.0 ps, 30.6 ps |
+| clock-pin slew at TT | 45.0 ps | 45.0 ps |
+| static drop VDD, VSS; power in the workload | 1.53%, 2.07%; 128.8 mW | 1.54%, 2.07%; 128.9 mW |
+| instances as placed, cell area | 59,355, 8,751.0 um2 | 59,949, 8,823.7 um2 |
+| SLVT share | 2.40% | 2.38% |
+| spares by kind | none | 54 SDFHx1, 52 NAND2, 52 NOR2, 27 each of AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, 79 INVx1, 56 BUFx4f, 31 HB4, 27 each of TIEHI and TIELO |
+| reach (largest distance from a cell to a spare) | | 38.3 um (at most 40) |
+| flops, longest chain | 10,576, 656 | 10,630, 662 |
+
+| Figure | Bound (R21) | Release 1.2 (trial) |
+|---|---|---|
+| `cells_added` | 540 to 648 | 594 (540 spares and ties, 54 delay cells on scan links) |
+| `cells_removed`, `cells_resized`, `cells_moved` | 0 | 0, 0, 0 |
+| `nets_rerouted` | 512 | 485 (271 routed by the stage) |
+| ECO stage run time | | 15 minutes at 8 threads, then 1 for fill, DEF, netlist and GDS |
+
 Release 1.1 is commit `a5f8731`. It adds the number of bytes of a round's line
 records to bits 61:41 of the end-of-round record (interface specification,
 End-of-round record), as a functional ECO on release 1.0's final database
@@ -117,6 +153,28 @@ typical-only SRAM views and are estimates, as the sign-off notes.
 
 Known weaknesses:
 
+- Five spare flops stand out from their islands toward the leaves that take
+  them (both of `apb_west` by 22.9 um, both of `compressor_southeast` by 13.9
+  um, both of `staging_lower` by 8.3 um and one of `lane3_lower` by 8.8 um),
+  since no ungated leaf with room lies closer. A fix that needs a flop and a
+  gate of one of those islands has a longer wire between them.
+- The frozen check's exceptions of release 1.2 name the 41 start flops whose
+  scan input now comes from a spare flop, as found in the plan's trial. They
+  hold only for that database, which the committed digest also fixes.
+- Release 1.2's scan links end at +10.9 ps of hold at FF at the stage's own
+  extraction, with a 12 ps repair margin taken over from release 1.1. Sign-off's
+  worst hold is release 1.1's SRAM input at +7.9 ps.
+- Release 1.2's Liberty views move by up to 6.9 ps against release 1.1's (hold
+  of `rdret_tag[3]`), so a top must time its paths again with them.
+- The four-state and random start runs on a final netlist have none of the
+  RTL's assertions, so only the benches' own checks judge them, and the
+  four-state run on the netlist counts the cycles with an unknown chain output
+  instead of failing on them, since a chain ends on a data register without
+  reset.
+- `flow/eco2.tcl` repeats cell and pin bookkeeping, the clock-leaf walk and the
+  routing retry of `flow/eco1.tcl` and `flow/eco.tcl`, which are kept as their
+  releases built them (the duplicates listing of this tree, pairs D1 and D2).
+  Some bad-input test scripts share their setup lines.
 - Release 1.1's floorplan check on the ECO's final database leaves out the rule
   that the pin channels keep room for hold buffers (`FLOORPLAN_ROUTED=1`),
   because a routed and filled database has used that room: R18's final
@@ -258,7 +316,9 @@ Single steps:
     make eco2-check-scan    # one own check on release 1.2, named as for release 1.0
     make eco2-checks        # every own check on release 1.2
     make eco2-early         # early sign-off of iseo_dss_eco2 on the patched copy's netlist
-    make eco2-signoff       # release 1.2's views, spare list, digest, own checks and sign-off
+    make eco2-tests-bad     # the spare rules and the netlist runs on damaged copies of release 1.2's database and netlist
+    make eco2-signoff       # release 1.2's views, spare list, digest, own checks, their bad-input tests and sign-off
+    make tests-bad-netlist NETLIST=...  # the four-state and start-state runs on damaged copies of a final netlist
 
 `make signoff RECORD=--record` also renews `runs/signoff.csv`, and
 `RELEASE=--release` applies the sign-off's release bars. Every level records
@@ -271,8 +331,8 @@ and release 1.2's to `build/signoff/iseo_dss_eco2` and
 inputs changes, and every stage up to a release's final database runs at 8
 threads whatever `THREADS` says, which sets only the checks, views and sign-off.
 Release 1.2's sign-off compares `views/iseo_dss_eco2.digest` with the digest of
-the database just built. After a release run that changes the layout, the
-committed digest is renewed by `make eco2-digest` and a copy of
-`build/eco2/flow/layout_digest.txt`. `build/` holds every result and can be
+the database just built, so a rebuild that moves any cell or shape fails it. A
+change that is meant to move them is a new release, whose digest is written by
+`make eco2-digest` in a make-driven trial and committed before its release run. `build/` holds every result and can be
 removed at any time. The hand-off views and what each rests on are described in
 the integration notes.
