@@ -1422,3 +1422,57 @@ the release run records the tool versions. A digest of release 1.2's placed
 cells and of each GDS layer is committed, and the sign-off's ``rebuilt`` check
 compares every rebuild with it, so that a metal-only fix starts from exactly the
 database that was taped out.
+
+Runs of the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four-state run after reset and the power-on runs from 60 random start states
+also run on release 1.2's final netlist (``6_final.v``), with release 1.1's
+patched benches. ``NETLIST`` names the netlist to ``make check-xcheck`` and
+``make check-starts``, and it then takes the place of the RTL. Results go to
+``xcheck_netlist`` and ``reset_starts_netlist`` beside the RTL results.
+
+``scripts/netlist_models.py`` writes the kit's cell models, which exist only as
+RVT files, under the LVT and SLVT names as well. The netlist is simulated without
+delays, so two changes are made to the sequential cells:
+
+* In Icarus the flop and latch outputs change 10 ps after their clock. Data
+  launched on a short branch of the clock tree would otherwise reach flops whose
+  branch is still rising, and a shift register across 20 buffer levels loads in
+  one edge.
+* Verilator evaluates the kit's sequential primitives without nonblocking
+  updates, so its flops, latches and clock gates are written as processes with
+  the same function. Their start values are random for each seed, as in the RTL
+  run.
+
+Before either run the script checks that every cell has a model, that
+``scan_en`` reaches the SE pin of every scan flop and clock gate through buffers,
+that every chain input reaches a scan input and that every chain output comes
+from a scan flop. The benches hold the scan ports at 0, and this check makes sure
+that the value reaches the chains.
+
+Two things are judged differently from the RTL runs. A chain output is the last
+flop of its chain, which can be a data register without reset, so the four-state
+bench counts the cycles in which a chain output is unknown and does not fail on
+them (``+stitched_chains``). In release 1.1's netlist this lasts until about
+646 ns, when the first round has written those registers. The RTL's assertions
+are not in a netlist, so the bench's own checks alone judge each start state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on release 1.2's trial netlist
+     - Build
+     - Run
+   * - four-state run (Icarus, one thread)
+     - 10 s
+     - 105 s
+   * - 60 start states (Verilator, two threads)
+     - 150 s
+     - 41 s
+
+``make tests-bad-netlist`` runs both on damaged copies of the netlist, and each
+run must fail. One copy has a scan flop's SE input tied off. In a second,
+``tests/cut_reset.py`` cuts the reset of the pending START flag, which leaves the
+valid outputs unknown, and in a third the reset of the stream port's valid flag,
+so that no abort record follows a core reset.

@@ -285,7 +285,8 @@ Single steps:
     make check-floorplan    # floorplan, pin and scan targets on the placed database; FLOORPLAN_SPARES=flow/spares.tcl adds the spare-island rules
     make bench              # lock, design and bench checks of the sign-off
     make mutants            # mutant check
-    make check-starts       # power_core from 60 random start states, no assertion may fire
+    make check-xcheck       # four-state Icarus run after reset; NETLIST=.../6_final.v runs it on a final netlist
+    make check-starts       # power_core from 60 random start states, no assertion may fire; NETLIST as for check-xcheck
     make model              # Murphi models, outside CI
     make groute             # scan stitching, clock tree and global route
     make droute             # detailed route
@@ -297,6 +298,7 @@ Single steps:
     make tool-versions      # versions of every tool in build/tool_versions.txt, which make signoff writes first
     make tests-bad          # each own check on a bad input
     make tests-bad-spares PLACED_DB=...  # the floorplan check's spare rules on damaged copies of a database with spares
+    make tests-bad-netlist NETLIST=... DESIGN_JSON=...  # the four-state and start-state runs on damaged copies of a final netlist
     make eco1-sources       # release 1.0's design.json, rtl/ and tb/ with the patches in eco/, in build/eco1/src
     make eco1-synth         # synthesis of the patched copy with the release's synthesis script
     make eco1               # the ECO stage on release 1.0's final database
