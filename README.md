@@ -320,7 +320,6 @@ Single steps:
     make eco2-early         # early sign-off of iseo_dss_eco2 on the patched copy's netlist
     make eco2-tests-bad     # the spare rules and the netlist runs on damaged copies of release 1.2's database and netlist
     make eco2-signoff       # release 1.2's views, spare list, digest, own checks, their bad-input tests and sign-off
-    make tests-bad-netlist NETLIST=...  # the four-state and start-state runs on damaged copies of a final netlist
 
 `make signoff RECORD=--record` also renews `runs/signoff.csv`, and
 `RELEASE=--release` applies the sign-off's release bars. Every level records
