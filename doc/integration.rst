@@ -134,9 +134,12 @@ leaf and chain of every spare). For the top, the change is this:
        mean ``core_clk`` arrival is 253.7, 204.0 and 178.2 ps at SS, TT and FF,
        against 253.0, 203.5 and 177.6 ps, and ``apb_clk`` did not move
 
-The figures come from the trial on R20's database in run record R21. A top built
-on release 1.1's views takes release 1.2's without a change of its own, but
-its timing must be run again with the new Liberty and SDC.
+The figures come from run R22, a clean ``make signoff`` of commit ``6826806``,
+whose release 1.2 database is byte-identical to the plan's trial (run record
+R21). A top built on release 1.1's views takes release 1.2's without a change of
+its own, but its timing must be run again with the new Liberty and SDC. The
+abstract check gave worst differences of 1.16, 0.71 and 0.51 ps at SS, TT and
+FF, as for release 1.1.
 
 Each island holds two SDFHx1 flops, two NAND2x1, two NOR2x1, one each of
 AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2 and XNOR2x2, three INVx1, two BUFx4f,

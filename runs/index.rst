@@ -240,3 +240,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,949
      - 8,823.7
+   * - `R22 <r22_release_1_2.rst>`_ release 1.2
+     - ``6826806``
+     - all three levels signed off: release 1.0 and 1.1 rebuilt byte-identical to R20, release 1.2 (spare islands) SIGNOFF PASS and release bars SIGNOFF PASS, digest equal to the committed one
+     - +14.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 59,949
+     - 8,823.7

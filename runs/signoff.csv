@@ -31,3 +31,19 @@ iseo_dss_eco1,setup_slack_ns,0.012743
 iseo_dss_eco1,synth_cells,56379
 iseo_dss_eco1,timed_endpoints,49094
 iseo_dss_eco1,wire_length_um,497438
+iseo_dss_eco2,bench_line_rate_pct,50
+iseo_dss_eco2,bench_scan_cycles,256
+iseo_dss_eco2,bench_stream_busy_pct,100
+iseo_dss_eco2,cell_area_um2,8823.66
+iseo_dss_eco2,core_area_um2,41903.2
+iseo_dss_eco2,die_area_um2,42810.4
+iseo_dss_eco2,excepted_endpoints,712
+iseo_dss_eco2,exceptions,8
+iseo_dss_eco2,hold_slack_ns,0.007861
+iseo_dss_eco2,max_delays_ns,0.909
+iseo_dss_eco2,period_ns,0.909
+iseo_dss_eco2,power_mw,128.902
+iseo_dss_eco2,setup_slack_ns,0.014656
+iseo_dss_eco2,synth_cells,56379
+iseo_dss_eco2,timed_endpoints,49202
+iseo_dss_eco2,wire_length_um,498630

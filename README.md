@@ -8,33 +8,37 @@ the migration DMA on a 256-bit AXI4-Stream. Rounds are started and configured ov
 APB. The block is one flat level, `iseo_dss`, on ASAP7's seven-metal stack (M1 to
 M7) at 1.1 GHz, with 22 SRAM macros and about 59,000 standard cells as routed.
 
-![Routed design: tag banks north-west, staging north, output buffer south-east, release 1.1's cells in orange](doc/figures/routed.png)
+![Routed design: tag banks north-west, staging north, output buffer south-east, release 1.2's spare islands in orange](doc/figures/routed.png)
 
-The picture is release 1.1's routed database from run R20, drawn by
-`scripts/layout_picture.py` with release 1.0's database as the start. Blue
+The picture is release 1.2's routed database from run R22, drawn by
+`scripts/layout_picture.py` with release 1.1's database as the start. Blue
 boxes are the SRAM macros, red the M7 power straps and the M7 signal wires
 (over the staging channel and the output buffer), grey the standard-cell rows,
-and orange the cells that the ECO added, each grown by 1 um to show at this
-scale.
+and orange the cells that release 1.2 added (the 27 spare islands and the delay
+cells on their scan links), each grown by 1 um to show at this scale.
 
 ## Status
 
-Release 1.2 adds 27 islands of spare cells (540 cells: 54 scan flops, 432
-gates and buffers, 54 tie cells) to release 1.1's final database as a
-layout-only change with no change of function (plan, Release 1.2), so that a
-fault found after tape-out can be fixed in metal alone. Its ECO stage is
-`flow/eco2.tcl` with the island table `flow/spares.tcl`, and it is signed off
-as level `iseo_dss_eco2` with release 1.0's limits. Its code is commit
-`6826806`. The plan (run record R21) derives the spare set, the islands, the
-reach and the ceilings, and its trial on R20's database gave every figure
-below. On that trial the sign-off passed every check that judges layout,
-timing and function, a make-driven trial rebuilt the trial's databases
-byte-identical, and every own check passed. Release 1.2's release run, a
-clean `make signoff THREADS=8 RECORD=--record RELEASE=--release` of commit
-`6826806` that builds and signs off all three levels, was started at 16:04 UTC
-as run R22 and has not ended, so release 1.2 is **not signed off yet**.
+Release 1.2 is commit `6826806`. It adds 27 islands of spare cells (540
+cells: 54 scan flops, 432 gates and buffers, 54 tie cells) to release 1.1's
+final database as a layout-only change with no change of function (plan,
+Release 1.2), so that a fault found after tape-out can be fixed in metal alone.
+Its ECO stage is `flow/eco2.tcl` with the island table `flow/spares.tcl`, and
+it is signed off as level `iseo_dss_eco2` with release 1.0's limits. The plan
+(run record R21) derives the spare set, the islands, the reach and the
+ceilings. Its release run R22 took a clean checkout of that commit with an
+empty build folder and an empty home folder through
+`make signoff THREADS=8 RECORD=--record RELEASE=--release` in 178 minutes on
+this machine. It rebuilt releases 1.0 and 1.1 byte-identical to R20 and signed
+them off again (SIGNOFF PASS with 28 and 29 checks, release bars SIGNOFF PASS
+with 29 and 30), and release 1.2 gave SIGNOFF PASS with 30 checks and, under
+the release bars, SIGNOFF PASS with 31, its layout digest equal to the committed
+one. Every own check passed on all three levels, so release 1.2 is **signed
+off**. CI passed on commit `6826806` (14 passed, 0 failed, 12 minutes). The
+commits after `6826806` change only documents, run records, `runs/signoff.csv`
+and the layout picture.
 
-| Figure | Release 1.1 (R20) | Release 1.2 (trial, R21) |
+| Figure | Release 1.1 (R20) | Release 1.2 (R22) |
 |---|---|---|
 | setup at SS | +12.7 ps | +14.7 ps |
 | hold at FF | +7.8 ps | +7.9 ps (scan links from +10.9 ps) |
@@ -48,14 +52,14 @@ as run R22 and has not ended, so release 1.2 is **not signed off yet**.
 | reach (largest distance from a cell to a spare) | | 38.3 um (at most 40) |
 | flops, longest chain | 10,576, 656 | 10,630, 662 |
 
-| Figure | Bound (R21) | Release 1.2 (trial) |
+| Figure | Bound (R21) | Release 1.2 (R22) |
 |---|---|---|
 | `cells_added` | 540 to 648 | 594 (540 spares and ties, 54 delay cells on scan links) |
 | `cells_removed`, `cells_resized`, `cells_moved` | 0 | 0, 0, 0 |
 | `nets_rerouted` | 512 | 485 (271 routed by the stage) |
-| ECO stage run time | | 15 minutes at 8 threads, then 1 for fill, DEF, netlist and GDS |
+| ECO stage run time | | 14 minutes at 8 threads, then 2 for fill, DEF, netlist and GDS |
 
-Release 1.1 is commit `a5f8731`. It adds the number of bytes of a round's line
+Release 1.1 is commit `a5f8731` and stays **signed off** by its release run R20. It adds the number of bytes of a round's line
 records to bits 61:41 of the end-of-round record (interface specification,
 End-of-round record), as a functional ECO on release 1.0's final database
 (plan, Release 1.1). Its release run R20 took a clean checkout of that commit with an
@@ -112,34 +116,34 @@ make:
 | `nets_rerouted` | 934 | 466 (296 routed by the stage, the rest neighbours that the router rewired) |
 | ECO stage run time | | 18 minutes at 8 threads, then 3 for fill, DEF, netlist and GDS |
 
-The targets of the requirements, for release 1.1 (R20):
+The targets of the requirements, for release 1.2 (R22):
 
-| Target | Limit | Measured (R20, release 1.1) | State |
+| Target | Limit | Measured (R22, release 1.2) | State |
 |---|---|---|---|
-| core clock at SS, setup | >= 0 at 909 ps | +12.7 ps (func), +548.9 ps (shift) | met |
-| hold at FF | >= 0 | +7.8 ps (func and shift) | met |
-| clock insertion delay at SS (own report) | <= 350 ps | 308.1 ps (`core_clk`), 142.0 ps (`apb_clk`) | met |
-| clock skew at SS (own report) | <= 80 ps | 67.4 ps (`core_clk`), 30.6 ps (`apb_clk`) | met |
+| core clock at SS, setup | >= 0 at 909 ps | +14.7 ps (func) | met |
+| hold at FF | >= 0 | +7.9 ps | met |
+| clock insertion delay at SS (own report) | <= 350 ps | 308.6 ps (`core_clk`), 142.0 ps (`apb_clk`) | met |
+| clock skew at SS (own report) | <= 80 ps | 67.1 ps (`core_clk`), 30.6 ps (`apb_clk`) | met |
 | clock-pin slew at TT (sign-off) | <= 60 ps | 45.0 ps | met |
 | slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | worst slew 266 ps against 320 ps, every output port buffered | met |
-| static drop, VDD and VSS (sign-off) | <= 3% | 1.53%, 2.07% at 128.8 mW | met |
+| static drop, VDD and VSS (sign-off) | <= 3% | 1.54%, 2.07% at 128.9 mW | met |
 | strap share of M6 / M7 tracks | <= 25% | 24.2% / 14.4% | met |
-| SLVT share of instances | <= 35% | 2.40% | met |
+| SLVT share of instances | <= 35% | 2.38% | met |
 | no shape on M8, M9, V7, V8 | none | none in the GDS | met |
 | routing markers, DRC beyond the stock classes, LVS | none | 0, 0, pass | met |
 | outline (`die_area_um2`) | 42,700 to 42,920 um2 | 42,810 (core 250.722 x 167.130 um) | met |
-| instances as placed | 58,000 planned, at most 63,800 | 59,355 | met |
+| instances as placed | 58,000 planned, at most 63,800 | 59,949 (540 of them spares) | met |
 | utilization at the floorplan | 53% | 53.3% | met |
-| scan chains | 16 core, 1 APB, shift through every chain | 16 core chains of 635 to 656 flops, APB 393, all shift | met |
-| four-state run after reset | no unknown control output | 0 unknown values | met |
-| power-on from 60 random start states | no assertion fires | 0 of 60 | met |
+| scan chains | 16 core, 1 APB, shift through every chain | 16 core chains of 635 to 662 flops, APB 397, all shift, spare flops included | met |
+| four-state run after reset | no unknown control output | 0 unknown values, on the RTL and on the final netlist | met |
+| power-on from 60 random start states | no assertion fires | 0 of 60 on the RTL; 60 of 60 pass on the final netlist, judged by the bench | met |
 | full scan (`bench_scan_cycles`) | <= 256 | 256 | met |
 | line rate (`bench_line_rate_pct`) at a 61-cycle return latency | >= 49.5 at 8 lanes | 50 | met |
 | stream busy (`bench_stream_busy_pct`) | >= 99 | 100 | met |
 | RTL line and branch coverage | >= 90% | 100%, 100% | met |
 | mutants caught | sign-off's bars | 96.7% (control 95%) | met |
 | hand-off views: feed points, port lists, abstract | own checks | pass, pass, pass (abstract within 1.16 ps of the netlist on every port) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars SIGNOFF PASS, 30 checks | met |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | met |
 | every own check in `make signoff` | pass | all pass | met |
 
 The instance count of the requirements is an estimate of about 50,000. Eight
@@ -294,7 +298,7 @@ Single steps:
     make pin-contacts       # wires that meet a pin in a gcell without its access points, on the routed database
     make finish             # fill, GDS, DEF and netlist
     make handoff            # hand-off views in build/handoff: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
-    make signoff            # tool versions, then each release to GDS with its views, own checks and sign-off, each level's checks beside the next level's stages (two levels took 176 minutes at 8 threads in R20; three are estimated at about 3.5 hours)
+    make signoff            # tool versions, then each release to GDS with its views, own checks and sign-off, each level's checks beside the next level's stages (178 minutes for the three levels at 8 threads in R22 on this machine)
     make tool-versions      # versions of every tool in build/tool_versions.txt, which make signoff writes first
     make tests-bad          # each own check on a bad input
     make tests-bad-spares PLACED_DB=...  # the floorplan check's spare rules on damaged copies of a database with spares
