@@ -179,7 +179,7 @@ A flop takes an ungated leaf of its island's clock with fewer than 20 sinks
 whose sink span with the flop stays within 45 um, the flow's own leaf bounds
 (SP-4). Where no leaf takes a flop at the island's aim, the flop stands out
 toward the leaf that it reaches with the least move, by at most 25 um. Of the
-119 ungated leaves, 32 take the 54 spare flops, and five flops stand out: one
+119 ungated leaves, 32 take the 54 spare flops, and seven flops stand out: one
 of ``lane3_lower`` (8.8 um), both of ``staging_lower`` (8.3 um, toward
 ``clk_leaf_102`` beside the upper staging pair), both of
 ``compressor_southeast`` (13.9 um, toward ``clk_leaf_78`` at the compressor's

@@ -157,7 +157,7 @@ typical-only SRAM views and are estimates, as the sign-off notes.
 
 Known weaknesses:
 
-- Five spare flops stand out from their islands toward the leaves that take
+- Seven spare flops stand out from their islands toward the leaves that take
   them (both of `apb_west` by 22.9 um, both of `compressor_southeast` by 13.9
   um, both of `staging_lower` by 8.3 um and one of `lane3_lower` by 8.8 um),
   since no ungated leaf with room lies closer. A fix that needs a flop and a
