@@ -194,6 +194,7 @@ eco_level_make = $(MAKE) --no-print-directory -o $(1)/flow/6_final.gds BUILD=$(1
 
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 
 .PHONY: signoff-iseo_dss tool-versions
 
@@ -214,6 +215,6 @@ signoff-iseo_dss: finish
 	$(call sign_off_level,iseo_dss,$(LEVEL_MAKE),$(OWN_CHECKS),$(SIGNOFF),iseo_dss,release)
 
 clean:
-	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD) $(ECO2_BUILD) $(TOOL_VERSIONS)
+	rm -rf $(FLOW_OUT) $(PLATFORM_OUT) $(SIGNOFF_OUT) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(TOOL_VERSIONS)
 
 FORCE:

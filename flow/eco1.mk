@@ -1,12 +1,12 @@
 .PHONY: eco1-sources eco1-synth eco1 eco1-finish eco1-handoff eco1-checks eco1-signoff eco1-bench eco1-ci-signoff eco1-early
 
 # release 1.1 is a functional ECO on release 1.0's final database; its sources are release
-# 1.0's with the patches in eco/ applied to a copy
+# 1.0's with the round-bytes patches in eco/ applied to a copy
 ECO_BUILD := $(BUILD)/eco1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_FLOW := $(ECO_BUILD)/flow
 ECO_LOGS := $(ECO_FLOW)/logs
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/1_round_bytes_rtl.patch eco/2_round_bytes_bench.patch
 ECO_CONFIG := signoff/iseo_dss_eco1.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG) -j $(THREADS) -D flow=$(FLOW_OUT) -D eco=$(ECO_FLOW)
 
