@@ -200,12 +200,13 @@ include flow/eco3.mk
 
 # Each level's checks and sign-off run beside the next level's stages, which need only the
 # level's final database (and release 1.0's synthesis): release 1.0's beside release 1.1's
-# synthesis, ECO stage and finish, release 1.1's beside release 1.2's. Each side runs to its
-# end, so that every failure is reported, and the make fails if any side failed. Release 1.0's
-# database is given as old there, since it is made above and two makes must not rewrite its
-# stamps at once.
+# synthesis, ECO stage and finish, release 1.1's beside release 1.2's, and release 1.2's beside
+# release 1.3's. Each side runs to its end, so that every failure is reported, and the make
+# fails if any side failed. Release 1.0's database is given as old there, since it is made above
+# and two makes must not rewrite its stamps at once.
 signoff: tool-versions finish
-	@$(MAKE) --no-print-directory -k -j 3 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff eco2-signoff THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory -k -j 4 -o $(FLOW_OUT)/6_final.gds signoff-iseo_dss eco1-signoff eco2-signoff eco3-signoff \
+	  THREADS=$(THREADS)
 
 # The own checks' makes are named through a variable, so that make -n prints this recipe
 # instead of running the sign-off.
