@@ -393,3 +393,81 @@ carries their fixes.
        nearest such a leaf, and the stage stops if there is none.
      - clock tree report (insertion delay and skew) and clock-pin slew on
        release 1.2's database; leaf rule of the floorplan check
+
+Review of the release 1.3 change
+--------------------------------
+
+The release 1.3 change, BUSY held after an APB reset until the first status
+refresh that loads the fields, made in metal alone on release 1.2's spares, was
+worked through against the plan's section Release 1.3. Driver reload with and
+without a round, a START in the first cycle after an APB reset, the status
+handshake in flight at the reset, power-up, four-state and random start
+states, scan shift, the spare budget of ``apb_west``, the clock leaf and the
+held base layers held. Five faults were shown, and the plan's section Release
+1.3 carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - After an APB reset a round runs. The core raises the status
+       acknowledge and its reset falls just before an APB edge, so two edges
+       later the registers see the acknowledge and the core reset together and
+       a capture fires in the cycle where the fields take their reset. The new
+       register would be set and BUSY read 0 for the rest of the core reset.
+     - medium
+     - The register is set only by a capture that loads the fields, one taken
+       while the core is not seen in reset (``status_capture`` and
+       ``core_running`` into the spare NAND2).
+     - bench: a core reset falling in each cycle of the first status refresh
+       after an APB reset, with BUSY checked every cycle
+   * - MO-2
+     - An APB reset, then a core reset seen before any refresh. The
+       specification's Registers text, Core reset alone and the start-table
+       row for a core reset while BUSY = 1 said that BUSY clears and ABORTED is
+       set, so a bench written from it would expect ABORTED = 1 and BUSY = 0.
+       The APB reset alone text and its start-table row were stale too.
+     - medium
+     - ABORTED is defined on the round part of BUSY, the reset part does not
+       clear on a core reset, and every place of the interface specification
+       that states BUSY or ABORTED around a reset carries the release 1.3 rule.
+     - bench: an APB reset and a core reset in both orders and overlapping,
+       with BUSY, CLEARING and ABORTED checked
+   * - MO-3
+     - The routing session of the earlier ECOs routes with M2 to M7, and the
+       detailed router moves neighbours and clock trunks whatever their flags
+       say (release 1.2 routed 271 nets and changed 485). The ``core_clk`` trunk
+       on M6 and M7 passes ``apb_west``, so one moved segment fails the held
+       layers, and a ceiling in release 1.2's ratio would expect other nets to
+       change.
+     - high
+     - Every other net's wiring is held as fixed obstruction while only the
+       fix's nets are routed with M4 as top layer, ``nets_rerouted`` is held to
+       exactly the fix's 14 nets, and a routing marker or pin-contact hit stops
+       the stage.
+     - frozen check's held layers and ``nets_rerouted`` in the release run
+   * - MO-4
+     - Release 1.2 sets every spare dont-touch and the floorplan check requires
+       it, so the first connection to a spare stops on dont-touch, or, with the
+       flag cleared and left so, the spare rules fail on every used spare.
+     - medium
+     - The stage clears dont-touch on the named spares alone, rewires them and
+       sets it again; the spare rules take the fix's list of used spares.
+     - floorplan check's spare rules on release 1.3's database, and its bad
+       test with a rewired spare that the list does not name
+   * - MO-5
+     - CI ran only the early sign-off on an ECO level, which runs no test. A
+       patch that ORs the new register into the STATUS read but not into the
+       START decision would land, and the failing bench case would show only in
+       the release run.
+     - medium
+     - CI runs release 1.3's patched copy through the sign-off's lock, design
+       and bench checks with mutants and coverage, and its four-state run, as it
+       does release 1.1's.
+     - CI
