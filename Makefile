@@ -125,17 +125,19 @@ mutants:
 ci-signoff:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
-# the ECO levels check their final databases against release 1.0's floorplan, and release 1.2
-# also against its spare-island table
+# the ECO levels check their final databases against release 1.0's floorplan, release 1.2 and
+# later also against the spare-island table, and a metal-only fix names the spares it uses in a
+# table of its own (its list fix_spares), which are then exempt from the tie rule
 PLACED_DB ?= $(FLOW_OUT)/4_place.odb
 FLOORPLAN_DB ?= $(FLOW_OUT)/2_floorplan.odb
 FLOORPLAN_ROUTED ?=
 FLOORPLAN_SPARES ?=
+FLOORPLAN_SPARES_USED ?=
 
-check-floorplan: $(PLACED_DB) $(FLOORPLAN_SPARES)
+check-floorplan: $(PLACED_DB) $(FLOORPLAN_SPARES) $(FLOORPLAN_SPARES_USED)
 	@mkdir -p $(LOGS)
 	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) FLOORPLAN_SPARES=$(FLOORPLAN_SPARES) \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -n 40 $(LOGS)/check_floorplan.log; exit 1; }
+	  FLOORPLAN_SPARES_USED=$(FLOORPLAN_SPARES_USED) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || { tail -n 40 $(LOGS)/check_floorplan.log; exit 1; }
 
 ci: ci-signoff early check-floorplan
 

@@ -41,6 +41,13 @@ set spares_path [environment FLOORPLAN_SPARES ""]
 if {$spares_path ne ""} {
   lappend inputs $spares_path
 }
+set used_path [environment FLOORPLAN_SPARES_USED ""]
+if {$used_path ne ""} {
+  lappend inputs $used_path
+  if {$spares_path eq ""} {
+    violation input "FLOORPLAN_SPARES_USED names $used_path without an island table in FLOORPLAN_SPARES"
+  }
+}
 foreach path $inputs {
   if {![file readable $path]} {
     violation input "$path is missing"
@@ -52,6 +59,23 @@ if {[dict size $violations]} {
 source $config
 if {$spares_path ne ""} {
   source $spares_path
+}
+
+# spares that a metal-only fix uses
+# The fix's table is read in an interpreter of its own, so that its names cannot overwrite the
+# check's.
+set used_spares {}
+if {$used_path ne ""} {
+  set reader [interp create]
+  if {[catch {$reader eval [list source $used_path]; $reader eval {set fix_spares}} used_spares]} {
+    violation input "$used_path gives no list fix_spares ($used_spares)"
+  } elseif {![llength $used_spares]} {
+    violation input "$used_path names no spare in fix_spares"
+  }
+  interp delete $reader
+  if {[dict size $violations]} {
+    finish
+  }
 }
 
 read_db $placed_path
@@ -730,11 +754,32 @@ if {$spares_path ne ""} {
     }
   }
 
-  # reach: distance from every standard cell to the nearest spare; an island whose centre lies
-  # further than the best distance so far plus its radius is skipped
+  # spares named as used, which are held to every rule but the ties
+  set used {}
+  foreach name $used_spares {
+    if {![dict exists $expected $name]} {
+      violation spare_used "$name is named in $used_path but is in no island's set"
+      continue
+    }
+    dict set used $name [lindex [dict get $expected $name] 0]
+  }
+
+  # reach from every standard cell to the nearest unused spare; an island whose centre lies
+  # further than the best distance so far plus its radius is skipped. A used spare is logic now,
+  # so it counts among the cells.
   set islands_by_place {}
+  set unused 0
   dict for {island_name insts} $island_spares {
-    set points [lmap inst $insts {inst_centre $inst}]
+    set points {}
+    foreach inst $insts {
+      if {![dict exists $used [$inst getName]]} {
+        lappend points [inst_centre $inst]
+        incr unused
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
     set centre_x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set centre_y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
     set radius 0.0
@@ -753,7 +798,8 @@ if {$spares_path ne ""} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match CORE* [$master getType]] || [regexp {^(FILLER|TAPCELL)} [$master getName]] ||
-        [string match spare_* [$inst getName]] || ![llength $islands_by_place]} {
+        ([string match spare_* [$inst getName]] && ![dict exists $used [$inst getName]]) ||
+        ![llength $islands_by_place]} {
       continue
     }
     incr cells
@@ -790,8 +836,10 @@ if {$spares_path ne ""} {
       $beyond $spare_reach_um [lindex $farthest 0] $reach]
   }
 
-  # ties: spare gate inputs and spare flop data inputs on the island's own tie cells
+  # ties: spare gate inputs and spare flop data inputs on the island's own tie cells, and those
+  # of a used spare at least driven
   set tied 0
+  set rewired 0
   set flops_spare {}
   dict for {name spare} $spares {
     lassign $spare inst island_name kind
@@ -814,6 +862,14 @@ if {$spares_path ne ""} {
       }
       set driver [net_driver $net]
       set driver_name [expr {$driver eq "NULL" ? "nothing" : [[$driver getInst] getName]}]
+      if {[dict exists $used $name]} {
+        if {$driver eq "NULL" && ![llength [$net getBTerms]]} {
+          violation spare_used "$name/$pin is on [$net getName], driven by nothing"
+        } elseif {$driver_name ne $tie_name} {
+          incr rewired
+        }
+        continue
+      }
       if {$driver_name ne $tie_name} {
         violation spare_tie "$name/$pin is on [$net getName], driven by $driver_name, not by $tie_name"
         continue
@@ -950,6 +1006,11 @@ if {$spares_path ne ""} {
   puts [format "check_floorplan: spares %d of %d in %d of %d islands, %d fixed, reach %.1f um (at most %.1f), %d inputs tied" \
     [dict size $spares] [dict size $expected] [dict size $island_spares] [llength $spare_islands] $fixed \
     $reach $spare_reach_um $tied]
+  if {$used_path ne ""} {
+    set used_islands [lsort -unique [dict values $used]]
+    puts [format "check_floorplan: %d spares named as used in %s (%s), %d of their inputs off the ties, reach to the nearest of %d unused" \
+      [dict size $used] $used_path [join $used_islands ", "] $rewired $unused]
+  }
   puts [format "check_floorplan: %d spare flops on %d leaves of at most %d sinks and %.1f um (at most %d and %.1f), on %d chains" \
     [llength $flops_spare] [dict size $leaves] $most_sinks $widest $clock_leaf_size $clock_leaf_span_um [dict size $chains]]
 }
