@@ -28,13 +28,14 @@ $(ECO2_FLOW)/5_4_eco.odb: $(ECO2_FLOW)/eco.inputs
 $(ECO2_FLOW)/6_final.gds: $(ECO2_FLOW)/finish.inputs
 	$(call run,finish,FLOW_OUT=$(ECO2_FLOW) PYTHON_EXE=$(PYTHON_EXE) $(STAGE_OPENROAD) flow/finish.tcl,$(ECO2_LOGS))
 
-# spare list and layout digest of a level's final database, as its finish left it
+# spare list and layout digest of a level's final database, as its finish left it; the list
+# marks the spares that FLOORPLAN_SPARES_USED names as used
 spare-list: $(HANDOFF)/iseo_dss_spares.txt
 layout-digest: $(FLOW_OUT)/layout_digest.txt
 
-$(HANDOFF)/iseo_dss_spares.txt: $(FINAL).odb $(REPORTS)/scan_chains.txt scripts/spare_list.tcl flow/spares.tcl
+$(HANDOFF)/iseo_dss_spares.txt: $(FINAL).odb $(REPORTS)/scan_chains.txt scripts/spare_list.tcl flow/spares.tcl $(FLOORPLAN_SPARES_USED)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	SPARE_DB=$(FINAL).odb SPARE_CHAINS=$(REPORTS)/scan_chains.txt SPARE_LIST=$@ \
+	SPARE_DB=$(FINAL).odb SPARE_CHAINS=$(REPORTS)/scan_chains.txt SPARE_LIST=$@ SPARE_USED=$(FLOORPLAN_SPARES_USED) \
 	  $(OPENROAD) scripts/spare_list.tcl > $(HANDOFF_WORK)/spare_list.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/spare_list.log; exit 1; }
 	@tail -n 3 $(HANDOFF_WORK)/spare_list.log
 

@@ -1,6 +1,7 @@
 #!/bin/sh
-# spare_list must fail on a missing database, on a database without spares and on a spare named
-# outside the island table, and list the spares of a copy with three added by hand
+# spare_list must fail on a missing database, on a database without spares, on a spare named
+# outside the island table and on a list of used spares that is missing, lacks fix_spares or names
+# no spare, and list the spares of a copy with three added by hand, once more with one marked used
 set -u
 cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
@@ -95,4 +96,28 @@ expect "^spare_lane0_upper_flop_1  *lane0_upper  *SDFHx1_ASAP7_75t_L .* $clock  
 expect "^spare_lane0_upper_flop_2  *lane0_upper .* $clock  *none$" "$work/list.txt"
 expect "^spare_apb_west_nand2_1  *apb_west  *NAND2x1_ASAP7_75t_L  *10.800  *10.800 .* -  *-$" "$work/list.txt"
 expect "^spare_list: 3 spares in 2 islands, 2 flops, 1 of them on a chain" "$work/list.log"
+
+# lists of used spares
+echo "set fix_connections {}" > "$work/unlisted.tcl"
+echo "set fix_spares {spare_apb_west_nand2_1 spare_apb_west_nand2_7}" > "$work/unknown.tcl"
+echo "set fix_spares {spare_apb_west_nand2_1}" > "$work/used.tcl"
+run_bad used_missing "^FAIL input: .*none.tcl is missing" SPARE_DB="$work/spares.odb" SPARE_CHAINS="$work/scan_chains.txt" \
+  SPARE_USED="$work/none.tcl"
+run_bad unlisted "^FAIL input: .*unlisted.tcl gives no list fix_spares" SPARE_DB="$work/spares.odb" \
+  SPARE_CHAINS="$work/scan_chains.txt" SPARE_USED="$work/unlisted.tcl"
+run_bad unknown "^FAIL used: spare_apb_west_nand2_7 of .*unknown.tcl is no spare of .*spares.odb" SPARE_DB="$work/spares.odb" \
+  SPARE_CHAINS="$work/scan_chains.txt" SPARE_USED="$work/unknown.tcl"
+
+SPARE_DB="$work/spares.odb" SPARE_CHAINS="$work/scan_chains.txt" SPARE_LIST="$work/used.txt" SPARE_USED="$work/used.tcl" \
+  openroad -no_init -exit scripts/spare_list.tcl > "$work/used.log" 2>&1 || fail "no list with used spares, see $work/used.log"
+cat "$work/used.txt"
+expect "^instance  *island  *master  *x_um  *y_um  *orient  *clock_leaf  *chain  *used$" "$work/used.txt"
+expect "^spare_lane0_upper_flop_1  *lane0_upper .* $chain  *no$" "$work/used.txt"
+expect "^spare_lane0_upper_flop_2  *lane0_upper .* none  *no$" "$work/used.txt"
+expect "^spare_apb_west_nand2_1  *apb_west .* -  *-  *yes$" "$work/used.txt"
+expect "^island  *spares  *used  *left$" "$work/used.txt"
+expect "^lane0_upper  *2  *0  *2$" "$work/used.txt"
+expect "^apb_west  *1  *1  *0$" "$work/used.txt"
+[ "$(wc -l < "$work/used.txt")" -eq 8 ] || fail "the list with used spares has not three rows and two islands"
+expect "^spare_list: 1 used as .*used.tcl names them (apb_west), 2 left" "$work/used.log"
 echo "spare_list_bad: pass"
