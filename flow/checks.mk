@@ -29,11 +29,12 @@ tests-bad: $(FLOW_OUT)/4_scan.odb $(FLOW_OUT)/6_final.gds handoff
 	PYTHON_EXE=$(PYTHON_EXE) tests/layout_digest_bad.sh
 	tests/spare_list_bad.sh
 
-# the floorplan check's spare rules on damaged copies of release 1.2's final database, which
-# PLACED_DB names
-tests-bad-spares: $(PLACED_DB)
+# the floorplan check's spare rules on damaged and rewired copies of a final database with spares,
+# which PLACED_DB names, with the level's list of used spares if it has one
+tests-bad-spares: $(PLACED_DB) $(FLOORPLAN_SPARES_USED)
 	PLACED_DB=$(PLACED_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_ROUTED=$(or $(FLOORPLAN_ROUTED),1) \
-	  FLOORPLAN_SPARES=$(or $(FLOORPLAN_SPARES),flow/spares.tcl) tests/check_floorplan_spares_bad.sh
+	  FLOORPLAN_SPARES=$(or $(FLOORPLAN_SPARES),flow/spares.tcl) FLOORPLAN_SPARES_USED=$(FLOORPLAN_SPARES_USED) \
+	  tests/check_floorplan_spares_bad.sh
 
 # the four-state and start-state runs on damaged copies of the final netlist that NETLIST
 # names, with the bench of DESIGN_JSON

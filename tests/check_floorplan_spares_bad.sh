@@ -1,11 +1,13 @@
 #!/bin/sh
-# the spare rules of check_floorplan must fail on damaged copies of a database with spares
+# the spare rules of check_floorplan must fail on damaged copies of a database with spares, and on
+# spares rewired that the list of used spares does not name, and pass once the list names them
 set -u
 cd "$(dirname "$0")/.."
 placed=${PLACED_DB:-}
 floorplan=${FLOORPLAN_DB:-${FLOW_OUT:-build/flow}/2_floorplan.odb}
 routed=${FLOORPLAN_ROUTED:-1}
 spares=${FLOORPLAN_SPARES:-flow/spares.tcl}
+used=${FLOORPLAN_SPARES_USED:-}
 work=build/tests/check_floorplan_spares_bad
 rm -rf "$work"
 mkdir -p "$work"
@@ -19,15 +21,16 @@ expect() {
   grep -q "$1" "$2" || fail "no line matching '$1' in $2"
 }
 
+# database, log, and a list of used spares other than the level's own
 check() {
   PLACED_DB="$1" FLOORPLAN_DB="$floorplan" FLOORPLAN_ROUTED="$routed" FLOORPLAN_SPARES="$spares" \
-    openroad -no_init -exit scripts/check_floorplan.tcl > "$2" 2>&1
+    FLOORPLAN_SPARES_USED="${3-$used}" openroad -no_init -exit scripts/check_floorplan.tcl > "$2" 2>&1
 }
 
 if [ -z "$placed" ] || [ ! -r "$placed" ]; then
   fail "PLACED_DB must name a database with spares, got '$placed'"
 fi
-for path in "$floorplan" "$spares"; do
+for path in "$floorplan" "$spares" ${used:+"$used"}; do
   [ -r "$path" ] || fail "$path is missing"
 done
 
@@ -100,5 +103,90 @@ fi
 expect "^FAIL spare_tie: $pin is floating" "$work/floating.log"
 expect "^check_floorplan: [0-9]* violations" "$work/floating.log"
 
-grep "^FAIL spare\|^check_floorplan: spare\|violations" "$work/island.log" "$work/floating.log"
+# An input of a spare gate and the D of a spare flop moved from their ties to a start gate's
+# output, as a metal-only fix would, both spares unused in the level's list. A second copy also
+# has the flop's clock taken off. The lists name the level's used spares and these two, and one
+# more with a name outside the islands.
+cat > "$work/rewired.tcl" <<EOF
+set fix_spares {}
+if {"$used" ne ""} {
+  source $used
+}
+read_db $placed
+set block [ord::get_db_block]
+set gate ""
+set flop ""
+set net ""
+foreach inst [\$block getInsts] {
+  set name [\$inst getName]
+  set master [[\$inst getMaster] getName]
+  if {![string match spare_* \$name]} {
+    if {\$net eq "" && [regexp {^(NAND|NOR|AOI|OAI)} \$master]} {
+      set net [[\$inst findITerm Y] getNet]
+    }
+  } elseif {\$name ni \$fix_spares && ![regexp {^(TIEHI|TIELO)} \$master]} {
+    if {\$flop eq "" && [string match SDF* \$master]} {
+      set flop \$inst
+    } elseif {\$gate eq "" && ![string match SDF* \$master]} {
+      set gate \$inst
+    }
+  }
+}
+if {\$gate eq "" || \$flop eq "" || \$net eq "" || \$net eq "NULL"} {
+  puts "no unused spare gate and flop, or no start gate with an output net"
+  exit 1
+}
+set input ""
+foreach iterm [\$gate getITerms] {
+  if {\$input eq "" && [\$iterm isInputSignal]} {
+    set input \$iterm
+  }
+}
+set pins {}
+foreach iterm [list \$input [\$flop findITerm D]] {
+  set inst [\$iterm getInst]
+  \$inst setDoNotTouch 0
+  \$iterm disconnect
+  \$iterm connect \$net
+  \$inst setDoNotTouch 1
+  lappend pins [\$inst getName]/[[\$iterm getMTerm] getName]
+}
+puts "moved \$pins to [\$net getName]"
+set channel [open $work/rewired.txt w]
+puts \$channel "[\$flop getName] \$pins"
+close \$channel
+set channel [open $work/named.tcl w]
+puts \$channel [list set fix_spares [concat \$fix_spares [\$gate getName] [\$flop getName]]]
+close \$channel
+set channel [open $work/misnamed.tcl w]
+puts \$channel [list set fix_spares [concat \$fix_spares [\$gate getName] [\$flop getName] spare_nowhere_nand2_0]]
+close \$channel
+write_db $work/rewired.odb
+\$flop setDoNotTouch 0
+[\$flop findITerm CLK] disconnect
+\$flop setDoNotTouch 1
+write_db $work/unclocked.odb
+EOF
+openroad -no_init -exit "$work/rewired.tcl" > "$work/rewired_damage.log" 2>&1 || fail "could not rewire spares, see $work/rewired_damage.log"
+read -r flop gate_pin flop_pin < "$work/rewired.txt"
+
+if check "$work/rewired.odb" "$work/unnamed.log"; then
+  fail "passed with $gate_pin and $flop_pin rewired and not named as used"
+fi
+expect "^FAIL spare_tie: $gate_pin is on .*, not by spare_" "$work/unnamed.log"
+expect "^FAIL spare_tie: $flop_pin is on .*, not by spare_" "$work/unnamed.log"
+expect "^check_floorplan: 2 violations" "$work/unnamed.log"
+
+check "$work/rewired.odb" "$work/named.log" "$work/named.tcl" || fail "failed with $gate_pin and $flop_pin named as used, see $work/named.log"
+expect "^check_floorplan: [0-9]* spares named as used in $work/named.tcl (.*), .* of [0-9]* unused$" "$work/named.log"
+expect "^check_floorplan: pass" "$work/named.log"
+
+if check "$work/unclocked.odb" "$work/misnamed.log" "$work/misnamed.tcl"; then
+  fail "passed with the used $flop unclocked and spare_nowhere_nand2_0 named as used"
+fi
+expect "^FAIL spare_clock: $flop has CLK unconnected" "$work/misnamed.log"
+expect "^FAIL spare_used: spare_nowhere_nand2_0 is named in $work/misnamed.tcl but is in no island's set" "$work/misnamed.log"
+
+grep "^FAIL spare\|^check_floorplan: spare\|named as used\|violations\|pass$" "$work/island.log" "$work/floating.log" \
+  "$work/unnamed.log" "$work/named.log" "$work/misnamed.log"
 echo "check_floorplan_spares_bad: pass"

@@ -286,7 +286,7 @@ Single steps:
     make place              # stack, synthesis, floorplan, scan swap, power grid, placement
     make count              # instances by unit at synthesis and after placement
     make early              # early sign-off on the placed database
-    make check-floorplan    # floorplan, pin and scan targets on the placed database; FLOORPLAN_SPARES=flow/spares.tcl adds the spare-island rules
+    make check-floorplan    # floorplan, pin and scan targets on the placed database; FLOORPLAN_SPARES=flow/spares.tcl adds the spare-island rules, and FLOORPLAN_SPARES_USED=flow/eco3_fix.tcl exempts the spares of a fix's list fix_spares from the ties and measures the reach to unused spares
     make bench              # lock, design and bench checks of the sign-off
     make mutants            # mutant check
     make check-xcheck       # four-state Icarus run after reset; NETLIST=.../6_final.v runs it on a final netlist
@@ -301,7 +301,7 @@ Single steps:
     make signoff            # tool versions, then each release to GDS with its views, own checks and sign-off, each level's checks beside the next level's stages (178 minutes for the three levels at 8 threads in R22 on this machine)
     make tool-versions      # versions of every tool in build/tool_versions.txt, which make signoff writes first
     make tests-bad          # each own check on a bad input
-    make tests-bad-spares PLACED_DB=...  # the floorplan check's spare rules on damaged copies of a database with spares
+    make tests-bad-spares PLACED_DB=...  # the floorplan check's spare rules on damaged copies of a database with spares, and on spares rewired that FLOORPLAN_SPARES_USED does not name
     make tests-bad-netlist NETLIST=... DESIGN_JSON=...  # the four-state and start-state runs on damaged copies of a final netlist
     make eco1-sources       # release 1.0's design.json, rtl/ and tb/ with the patches in eco/, in build/eco1/src
     make eco1-synth         # synthesis of the patched copy with the release's synthesis script
@@ -317,7 +317,7 @@ Single steps:
     make eco2               # release 1.2's ECO stage, spare islands on release 1.1's final database
     make eco2-finish        # fill, GDS, DEF and netlist of release 1.2
     make eco2-handoff       # hand-off views of release 1.2 in build/eco2/handoff, with the spare list
-    make eco2-spares        # spare list build/eco2/handoff/iseo_dss_spares.txt
+    make eco2-spares        # spare list build/eco2/handoff/iseo_dss_spares.txt; FLOORPLAN_SPARES_USED adds a used column and the used and left spares of each island
     make eco2-digest        # digest of release 1.2's placed cells and GDS layers, build/eco2/flow/layout_digest.txt
     make eco2-check-scan    # one own check on release 1.2, named as for release 1.0
     make eco2-checks        # every own check on release 1.2
