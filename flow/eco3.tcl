@@ -72,8 +72,30 @@ if {[info exists ::env(ECO3_ROUTE_DEF)]} {
   }
   close $channel
 
+  # A special wire keeps only its layer's own spacing, so a clock trunk's double spacing is held
+  # by widening its shapes by the difference. M1 keeps its shapes, since wider ones there would
+  # cover pins of the cells beside the trunk's buffers.
+  proc rule_margins {net} {
+    set margins {}
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+      return $margins
+    }
+    foreach layer [[[$net getBlock] getTech] getLayers] {
+      if {[$layer getRoutingLevel] < 2 || [set layer_rule [$rule getLayerRule $layer]] eq "NULL"} {
+        continue
+      }
+      set margin [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+      if {$margin > 0} {
+        dict set margins [$layer getName] $margin
+      }
+    }
+    return $margins
+  }
+
   proc hold_net {net} {
     set shapes [wire_shapes $net]
+    set margins [rule_margins $net]
     $net setSpecial
     if {[$net getWire] eq "NULL"} {
       return 0
@@ -81,14 +103,27 @@ if {[info exists ::env(ECO3_ROUTE_DEF)]} {
     set block [$net getBlock]
     set tech [[$block getDataBase] getTech]
     set swire [odb::dbSWire_create $net ROUTED]
+    set rectangles {}
     foreach shape $shapes {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind name x y
-        odb::dbSBox_create $swire [find_via $block $name] $x $y NONE
+        set via [find_via $block $name]
+        odb::dbSBox_create $swire $via $x $y NONE
+        foreach box [$via getBoxes] {
+          if {[dict exists $margins [[$box getTechLayer] getName]]} {
+            lappend rectangles [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
       } else {
-        lassign $shape layer x1 y1 x2 y2
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        lappend rectangles $shape
       }
+    }
+    foreach rectangle $rectangles {
+      lassign $rectangle layer x1 y1 x2 y2
+      set margin [expr {[dict exists $margins $layer] ? [dict get $margins $layer] : 0}]
+      odb::dbSBox_create $swire [$tech findLayer $layer] [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+        [expr {$x2 + $margin}] [expr {$y2 + $margin}] NONE
     }
     odb::dbWire_destroy [$net getWire]
     return [llength $shapes]
