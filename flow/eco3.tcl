@@ -141,6 +141,7 @@ if {[info exists ::env(ECO3_ROUTE_DEF)]} {
 
   set top_layer $::env(ECO3_TOP_LAYER)
   set_routing_layers -signal [lindex $signal_layers 0]-$top_layer
+  # overflow left in the guides is the detailed router's to clear
   global_route -allow_congestion -congestion_report_file $reports/eco3_congestion.rpt
   file delete -force $reports/eco3_drc.rpt
   detailed_route \
@@ -232,7 +233,7 @@ set start_cells [cell_state]
 set start_pins [net_pins]
 
 # fix table
-source [file join $flow_dir eco3_fix.tcl]
+source [environment ECO3_FIX [file join $flow_dir eco3_fix.tcl]]
 set island apb_west
 set island_high [$block findNet spare_${island}_high]
 set island_low [$block findNet spare_${island}_low]
