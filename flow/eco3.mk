@@ -23,7 +23,7 @@ $(ECO3_FLOW)/synth.inputs: $(ECO3_SRC)/design.json FORCE
 	$(call stamp,flow/synth.tcl flow/config.tcl $(ECO3_SRC)/design.json $(ECO3_SRC)/rtl/*.sv $(KIT_LIBRARIES),lanes=$(LANES) $(shell yosys -V))
 
 $(ECO3_FLOW)/eco.inputs: $(ECO2_FLOW)/6_final.gds FORCE
-	$(call stamp,flow/eco3.tcl flow/eco3_fix.tcl flow/eco.tcl flow/pin_contacts.tcl $(COMMON) $(ECO2_FLOW)/6_final.odb,$(shell openroad -version))
+	$(call stamp,flow/eco3.tcl flow/eco3_fix.tcl flow/spares.tcl flow/eco.tcl flow/pin_contacts.tcl $(COMMON) $(ECO2_FLOW)/6_final.odb,$(shell openroad -version))
 
 $(ECO3_FLOW)/finish.inputs: $(ECO3_FLOW)/5_4_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS) $<,$(FINISH_TOOLS))
