@@ -8,9 +8,11 @@ lines of 64 bytes held outside the block. A line address is 14 bits wide, with t
 function in bits 13:8 and the line in bits 7:0.
 
 This document gives everything that can be seen at the ports and registers of the
-level ``iseo_dss`` in release 1.1. Release 1.0 differs only in the byte count of
-the end-of-round record (see `End-of-round record`_). The internal organisation is
-described in the plan.
+level ``iseo_dss`` in release 1.3. Release 1.2 has the function of release 1.1.
+Releases 1.0 to 1.2 differ in ``STATUS.BUSY`` and ``STATUS.ABORTED`` around an APB
+reset, where the text names the releases, and release 1.0 also in the byte count
+of the end-of-round record (see `End-of-round record`_). The internal organisation
+is described in the plan.
 
 Clocks and resets
 -----------------
@@ -59,7 +61,12 @@ Minimum reset length
        cycle of margin for the asynchronous assertion
 
 Both resets may be asserted and released in any order and at any time relative to
-each other and to the clocks. Each clock must run during its reset.
+each other and to the clocks. Each clock must run during its reset. A core reset
+of the minimum length is always seen by the registers, so it drops a START in
+transfer and sets ABORTED whenever the round part of BUSY is set (see
+`Registers`_). From release 1.3, whatever the order of the resets, BUSY reads 1
+from an APB reset until the first status refresh taken while the core is out of
+reset, and a core reset seen before that refresh leaves ABORTED at 0.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -84,8 +91,14 @@ reset ends, so that a DMA that was left inside a record can find the next record
 boundary.
 
 The registers see the core reset through their own synchronizer. If a round was
-running or a START was in transfer (``STATUS.BUSY`` = 1), ``STATUS.BUSY`` clears
-and ``STATUS.ABORTED`` is set. A START that the registers accepted before they
+running or a START was in transfer (the round part of ``STATUS.BUSY`` is set), that
+part clears and ``STATUS.ABORTED`` is set. From release 1.3 the reset part of BUSY,
+which an APB reset sets until its first status refresh, does not clear on a core
+reset. After an APB reset that no refresh has followed, BUSY therefore stays 1 and
+ABORTED stays 0 through the core reset, and BUSY clears at the first refresh after
+the registers see the core reset end. CLEARING shows the reason meanwhile. In
+releases 1.0 to 1.2 BUSY reads 0 in that case, from the APB reset until the first
+refresh after the core reset ends. A START that the registers accepted before they
 saw the reset is dropped and never starts a round, since the core takes no start
 before the tag clear ends. No round runs after a core reset until software
 writes START again. The first round after the reset that selects a function
@@ -99,9 +112,15 @@ affected: it finishes with the mask and full bits that it took at its start. A
 START still in transfer when the APB reset takes effect may start a round or may
 be lost, and the status refresh that follows shows which. ``STATUS`` and
 ``ROUND_INFO`` show the state of the core from the first status refresh after the
-reset, at most 24 ``apb_clk`` cycles after it ends, and read as 0 before it.
-CLEARING is the exception, since it also shows a core reset that the registers see
-through their own synchronizer.
+reset, at most 24 ``apb_clk`` cycles after it ends or after the registers see the
+end of a core reset, whichever is later. The refresh is requested only after the
+reset and crosses to the core and back, so it is taken no earlier than four
+``apb_clk`` cycles after the synchronized reset ends. Before it the fields read as
+0, with two exceptions. CLEARING also shows a core reset that the registers see
+through their own synchronizer. From release 1.3 BUSY reads 1 until that refresh,
+so software waits for BUSY = 0 as after its own START, and a START written before
+it is refused. In releases 1.0 to 1.2 BUSY reads 0 until that refresh, even while a
+round still runs in the core.
 
 While either domain is in reset, no port of that domain accepts a transfer:
 ``apb_pready`` stays low, and the core drops updates and returns and does not
@@ -109,7 +128,10 @@ assert ``rdreq_valid`` or ``rec_tvalid``.
 
 The synchronized APB reset ends two ``apb_clk`` edges after ``apb_rst_n`` rises.
 A transfer whose setup phase is in the first cycle after the pin rises therefore
-has up to three wait states instead of two.
+has up to three wait states instead of two. From release 1.3 that transfer reads
+BUSY = 1, and a START written there is refused with ``apb_pslverr``, whether or not
+a round runs in the core. In releases 1.0 to 1.2 it reads BUSY = 0 and a START
+there is accepted.
 
 Update lanes
 ------------
@@ -507,7 +529,7 @@ Registers
    * - 0x004
      - ``STATUS``
      - R, bit 2 W1C
-     - 0
+     - 1 (0 in releases 1.0 to 1.2)
      - Bit 0 BUSY, bit 1 CLEARING, bit 2 ABORTED; other bits 0.
    * - 0x008
      - ``MASK_LO``
@@ -546,16 +568,29 @@ An access to any other offset reads 0, writes nothing and ends with
 ``apb_pslverr`` high. Writes to read-only registers and bits are ignored without
 an error.
 
-BUSY is set by an accepted START and stays set while the start is in transfer to
-the core and while the latest status refresh shows the round running. CLEARING
-shows that the core is in reset or running the tag clear. ABORTED is set when the
-registers see a core reset while BUSY is set, and is cleared by writing 1 to bit
-2 of ``STATUS`` or by an APB reset.
+BUSY has two parts and reads 1 while either is set. The round part is set by an
+accepted START and stays set while the start is in transfer to the core and while
+the latest status refresh shows the round running. From release 1.3 the reset part
+is set by an APB reset, power-up included, and cleared by the first status refresh
+that loads the status fields, that is the first refresh taken while the registers
+do not see the core in reset. A refresh taken in the cycle in which they first see
+a core reset loads nothing and leaves the reset part set. No refresh loads the
+fields while the core is in reset, so after an APB reset BUSY stays 1 until the
+core reset has ended, and at power-up until the first refresh after both resets.
+Releases 1.0 to 1.2 have no reset part, and there BUSY reads 0 after an APB reset
+until the first refresh.
+
+CLEARING shows that the core is in reset or running the tag clear. ABORTED is set
+when the registers see a core reset while the round part of BUSY is set, and is
+cleared by writing 1 to bit 2 of ``STATUS`` or by an APB reset. An APB reset
+followed by a core reset that the registers see before the first refresh
+therefore leaves ABORTED at 0 in release 1.3, since no START can be accepted in
+between.
 
 The status fields that come from the core (BUSY's round part, CLEARING,
 ``ROUND_INFO`` and ``RET_ERRORS``) are refreshed at least every 24 ``apb_clk``
-cycles. A refresh that shows the round over clears BUSY only once it was taken after
-the core took the start.
+cycles while the core is out of reset. A refresh that shows the round over clears
+the round part only once it was taken after the core took the start.
 
 Round start and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,17 +608,24 @@ Round start and configuration
      - Ignored; the write ends with ``apb_pslverr`` high.
    * - START written while the registers see the core in reset
      - Ignored; the write ends with ``apb_pslverr`` high.
-   * - START written within 24 cycles after an APB reset while a round is
-       still running in the core
-     - Accepted, since BUSY reads 0 until the first refresh. The core takes the
-       start when the running round ends.
+   * - START written after an APB reset and before its first status refresh
+       (within 24 cycles of the reset's end while the core is out of reset)
+     - Release 1.3: refused with ``apb_pslverr``, since BUSY reads 1 until that
+       refresh, whether or not a round still runs in the core. Releases 1.0 to
+       1.2: accepted, since BUSY reads 0 until that refresh, and if a round still
+       runs the core takes the start when it ends.
    * - Write to ``MASK`` or ``FULL`` during a round
      - Takes effect at the next START. The running round keeps its copy.
    * - Core reset while BUSY = 1
      - The round is aborted, or never starts if the core had not taken the
-       START. BUSY clears and ABORTED is set. Software writes START again.
+       START. If the round part of BUSY is set, it clears and ABORTED is set.
+       If BUSY is 1 only from an APB reset that no refresh has followed
+       (release 1.3), ABORTED stays 0 and BUSY stays 1 until the first refresh
+       after the core reset ends. Software writes START again once BUSY reads 0.
    * - APB reset during a round
-     - The round finishes. BUSY reads 0 until the first status refresh.
+     - The round finishes. Release 1.3: BUSY reads 1 from the reset until a
+       refresh shows the round over. Releases 1.0 to 1.2: BUSY reads 0 until
+       the first status refresh, then 1 until a refresh shows the round over.
 
 Where requests meet
 -------------------
