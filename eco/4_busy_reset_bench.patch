@@ -984,7 +984,17 @@
  
 --- a/tb/iseo_traffic_runs.sv
 +++ b/tb/iseo_traffic_runs.sv
-@@ -1296,26 +1296,23 @@
+@@ -233,7 +233,8 @@
+       repeat ($urandom_range(4, 1)) begin
+         poke();
+       end
+-      iseo_dss_tb.steps.wait_rounds(target, 80000);
++      // a round of every line under pulsed ready patterns takes up to about 130,000 cycles
++      iseo_dss_tb.steps.wait_rounds(target, 160000);
+       iseo_dss_tb.steps.wait_not_busy();
+       iseo_dss_tb.steps.core_cycles($urandom_range(300));
+     end
+@@ -1296,26 +1297,23 @@
      iseo_dss_tb.steps.round(64'hf, '0, 20000);
      last_round_case("incompressible lines of four functions", 24, 72);
  
