@@ -308,6 +308,61 @@ rebuilt by make at 8 threads with the tool versions of the release run, which
 the sign-off's ``rebuilt`` check compares with the committed digest
 ``views/iseo_dss_eco2.digest``.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes one register rule, in metal alone (plan, Release 1.3).
+From release 1.3, ``STATUS.BUSY`` reads 1 after an APB reset until the
+registers take their first status refresh that loads the status fields, and a
+START written in that window is refused with ``apb_pslverr`` (interface
+specification, Registers and Round start and configuration). A driver that
+reloads and starts at once must therefore wait for BUSY = 0, as it does after
+its own START. While the core is in reset no refresh loads the fields, so BUSY
+stays 1 after an APB reset until the core reset has ended, with CLEARING set
+meanwhile, and an APB reset followed by a core reset leaves ABORTED at 0.
+Releases 1.0 to 1.2 read BUSY = 0 in that window and accept the START.
+
+``make eco3-handoff`` (or ``make signoff``) writes its views into
+``build/eco3/handoff/`` by the same rules and with the same names, and the spare
+list ``iseo_dss_spares.txt`` marks the spares that release 1.3 uses in its
+``used`` column. Against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - ``iseo_dss.lef``
+     - identical
+   * - ``lib/*.lib``
+     - the same cell, pins and arcs. The scan ports of the APB chain move
+       most, since their buffers stand beside the rewired spares:
+       ``scan_apb_out`` 14.2 ps later at SS (6.9 ps at FF) and the setup of
+       ``scan_apb_in`` 7.3 ps larger at SS. Every other arc moves by at most
+       1.5 ps (setup of ``core_rst_n``)
+   * - ``iseo_dss.v``, ``iseo_dss_pg.v``
+     - the same cells, with 21 spare and start-gate pins on other nets and six
+       new nets
+   * - ``iseo_dss.gds``, ``spef/*.spef``
+     - new wires of the fix's 14 nets on M1 to M4
+   * - ``sdc/*.sdc``
+     - the same constraints; the mean ``core_clk`` arrival at SS is 254.3 ps
+       against 253.7 ps, and ``apb_clk`` did not move
+
+Masks: the fix changes M1, V1, M2, V2, M3, V3 and M4, and keeps V4, M5, V5,
+M6, V6 and M7 and every base layer (wells, diffusion, implants, gate poly,
+the cells' contacts and fill). The per-layer lines of release 1.2's and release
+1.3's layout digests (``views/iseo_dss_eco2.digest`` and
+``views/iseo_dss_eco3.digest``) differ on exactly the seven changed layers,
+and the sign-off's ``frozen`` check holds the other six unchanged. A top that
+takes release 1.3 needs new masks for M1 to M4 and V1 to V3 only.
+
+Release 1.3 uses seven of the 20 spares of ``apb_west``: one flop, one NAND2,
+one AOI21, both NOR2 and two inverters. Left there are one flop, one NAND2,
+one inverter, AOI22, OAI21, OAI22, XOR2, XNOR2, both buffers, the hold buffer
+and the tie cells, and the other 26 islands are untouched (533 spares left in
+all). The used spares stay fixed and dont-touch.
+
 Abstract
 ~~~~~~~~
 

@@ -1476,3 +1476,68 @@ run must fail. One copy has a scan flop's SE input tied off. In a second,
 ``tests/cut_reset.py`` cuts the reset of the pending START flag, which leaves the
 valid outputs unknown, and in a third the reset of the stream port's valid flag,
 so that no abort record follows a core reset.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one register rule changed in metal alone. After
+an APB reset ``STATUS.BUSY`` reads 1 until the registers take a status refresh
+that loads the fields, and a START in that window is refused (interface
+specification, Registers). Every cell of release 1.2, its place, the fill and the
+clock tree stay, and spares of the ``apb_west`` island are rewired. Releases 1.0
+to 1.2 stay as they are, and make builds and signs off all four. Release 1.3 is
+signed off as level ``iseo_dss_eco3`` with release 1.0's limits.
+
+Change
+~~~~~~
+
+The registers gain one register, cleared by the synchronized APB reset and set
+by a status capture while the core is not seen in reset, since a capture in the
+first cycle of a core reset is lost to the fields' reset. Its inverse is ORed
+into BUSY where STATUS is read and where START is judged. ABORTED keeps the
+round part of BUSY alone, and the new part does not clear on a core reset. The
+RTL and bench changes are ``eco/3_busy_reset_rtl.patch`` and
+``eco/4_busy_reset_bench.patch``, which make applies on top of release 1.1's
+patches to a copy of the sources in ``build/eco3/src``. The synthesis of that
+copy is the netlist that the sign-off's ``equiv`` proves release 1.3's rewired
+netlist against.
+
+In release 1.2's netlist the START decision, the round part of BUSY at the read
+multiplexer and the status capture are single nets, so the change takes seven
+spares: the spare flop holds the register (inverted, since SDFHx1 has only QN),
+a NAND2 and an AOI21 form its next state, an inverter and a NOR2 gate the START
+decision, and a NOR2 and an inverter OR the register into the read. The two
+start gates whose loads move stay in place and drive only the spare that takes
+them. Run record R23 gives the nets, pins and distances, and
+``flow/eco3_fix.tcl`` holds the spares used, the start gates and every
+connection.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+``flow/eco3.tcl`` works on release 1.2's final database as make rebuilds it, at
+8 threads. It checks that each named spare is a fixed, dont-touch spare of
+``apb_west`` with its inputs on the island's ties, clears dont-touch on those
+spares alone, makes the connections and sets dont-touch again. The spare flop
+keeps its clock leaf, scan input, scan enable and chain place, and its output
+keeps the next flop's scan input.
+
+The detailed router moves neighbours and clock trunks whatever their flags say,
+so the fix's nets are routed in a scratch session read from a DEF of the
+rewired database, in which every other net is special wiring made of its own
+shapes. Clock trunks keep their double spacing there by widened shapes. The
+fix's nets, every net whose pins changed (14, the island's tie nets among them),
+are routed with M2 to M4, and their wires and guides are copied back into the
+database. A routing marker, a wire that meets a pin away from its access points,
+or any added, removed, moved or resized cell stops the stage. Release 1.0's
+finish step writes fill (none is placed), DEF, netlist and GDS, and release
+1.2's chain list stands for release 1.3.
+
+The frozen check holds ports, pins, pin order, outline, the base layers with
+fill, the clock tree and the layers V4 to M7, which no net of the fix uses
+before or after. Its goals hold every cell figure at 0 and ``nets_rerouted`` at
+the 14 nets of the fix. The floorplan check's spare rules take the fix's list of
+used spares, whose inputs may leave the ties and which are no reach target, and
+the spare list of the hand-off marks them. A digest of release 1.3's placed cells
+and GDS layers is committed, and its lines against release 1.2's name the masks
+that changed.

@@ -23,7 +23,8 @@ $(ECO3_FLOW)/synth.inputs: $(ECO3_SRC)/design.json FORCE
 	$(call stamp,flow/synth.tcl flow/config.tcl $(ECO3_SRC)/design.json $(ECO3_SRC)/rtl/*.sv $(KIT_LIBRARIES),lanes=$(LANES) $(shell yosys -V))
 
 $(ECO3_FLOW)/eco.inputs: $(ECO2_FLOW)/6_final.gds FORCE
-	$(call stamp,flow/eco3.tcl flow/eco3_fix.tcl flow/spares.tcl flow/eco.tcl flow/pin_contacts.tcl $(COMMON) $(ECO2_FLOW)/6_final.odb,$(shell openroad -version))
+	$(call stamp,flow/eco3.tcl flow/eco3_fix.tcl flow/spares.tcl flow/eco.tcl flow/pin_contacts.tcl $(COMMON) $(ECO2_FLOW)/6_final.odb \
+	  $(ECO2_FLOW)/reports/scan_chains.txt,$(shell openroad -version))
 
 $(ECO3_FLOW)/finish.inputs: $(ECO3_FLOW)/5_4_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS) $<,$(FINISH_TOOLS))
@@ -36,9 +37,12 @@ $(ECO3_FLOW)/1_synth.v: $(ECO3_FLOW)/synth.inputs
 	$(call run,synth,FLOW_OUT=$(ECO3_FLOW) DESIGN_JSON=$(ECO3_SRC)/design.json yosys -c flow/synth.tcl,$(ECO3_LOGS))
 	@cat $(ECO3_FLOW)/reports/synth_area.txt
 
+# The fix keeps every chain, so release 1.2's chain list stands for release 1.3 and is checked
+# by the scan shift through every chain of release 1.3's database.
 $(ECO3_FLOW)/5_4_eco.odb: $(ECO3_FLOW)/eco.inputs
 	$(call run,eco,FLOW_OUT=$(ECO3_FLOW) ECO_START_DB=$(ECO2_FLOW)/6_final.odb $(STAGE_OPENROAD) flow/eco3.tcl,$(ECO3_LOGS))
 	@grep "FLW-13[0-9][0-9]" $(ECO3_LOGS)/eco.log
+	cp $(ECO2_FLOW)/reports/scan_chains.txt $(ECO3_FLOW)/reports/scan_chains.txt
 
 # 6_final.odb, .def and .v come with the gds
 $(ECO3_FLOW)/6_final.gds: $(ECO3_FLOW)/finish.inputs

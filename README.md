@@ -19,7 +19,44 @@ cells on their scan links), each grown by 1 um to show at this scale.
 
 ## Status
 
-Release 1.2 is commit `6826806`. It adds 27 islands of spare cells (540
+Release 1.3 is commit `RELEASE13`. From it, `STATUS.BUSY` reads 1 after an APB
+reset until the registers' first status refresh that loads the status fields,
+and a START in that window is refused with `apb_pslverr` (interface
+specification, Registers), so a driver that reloads and starts at once no longer
+meets a round that the core still runs. The change is made in metal alone on
+release 1.2's final database (plan, Release 1.3): seven spares of the
+`apb_west` island are rewired, and no cell is added, removed, moved or resized.
+The RTL and bench changes are `eco/3_busy_reset_rtl.patch` and
+`eco/4_busy_reset_bench.patch` on release 1.1's patched copy, the ECO stage is
+`flow/eco3.tcl` with its connection table `flow/eco3_fix.tcl`, and the level
+`iseo_dss_eco3` is held to release 1.0's limits. The plan (run record R23)
+derives the gate-level change, the spares, the layers and the ceiling. Its
+make-driven trial on R22's release 1.2 database gave the committed digest
+`views/iseo_dss_eco3.digest` and passed every logic, timing, layout and deck
+check of the sign-off. The release run R24 (clean `make signoff THREADS=8
+RECORD=--record RELEASE=--release` of that commit) has not ended yet, so
+release 1.3 is **not signed off** yet.
+
+| Figure | Release 1.2 (R22) | Release 1.3 (trial, R23) |
+|---|---|---|
+| setup at SS (sign-off) | +14.7 ps | +14.7 ps; paths through the fix +9,322.7 ps (`apb_clk`) |
+| hold at FF (sign-off) | +7.9 ps | +7.9 ps; paths through the fix +26.5 ps |
+| `core_clk` insertion and skew at SS (own report) | 308.6 ps, 67.1 ps | 309.2 ps, 67.1 ps |
+| `apb_clk` insertion and skew at SS (own report) | 142.0 ps, 30.6 ps | 142.0 ps, 30.6 ps |
+| worst static drop; power in the workload (sign-off) | 2.07%; 128.9 mW | 2.07%; 128.9 mW |
+| instances as placed | 59,949 | 59,949 |
+| spares used, left | 0, 540 | 7 (all in `apb_west`), 533 |
+| masks changed against release 1.2 | | M1, V1, M2, V2, M3, V3, M4 |
+
+| Figure | Bound (R23) | Release 1.3 (trial) |
+|---|---|---|
+| `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` | 0 | 0, 0, 0, 0 |
+| `nets_rerouted` | 14 | 14 |
+| held layers (`frozen`) | V4, M5, V5, M6, V6, M7 unchanged | unchanged |
+| ECO stage run time | | 5.4 minutes at 8 threads, then 1 for fill, DEF, netlist and GDS |
+
+
+Release 1.2 is commit `6826806` and stays **signed off** by its release run R22. It adds 27 islands of spare cells (540
 cells: 54 scan flops, 432 gates and buffers, 54 tie cells) to release 1.1's
 final database as a layout-only change with no change of function (plan,
 Release 1.2), so that a fault found after tape-out can be fixed in metal alone.
@@ -157,6 +194,27 @@ typical-only SRAM views and are estimates, as the sign-off notes.
 
 Known weaknesses:
 
+- The plan places release 1.3's fix in `apb_west`, which in this layout stands
+  at the west edge beside the scan port buffers, 55 to 77 um from the
+  registers' start and status gates. `apb_east` stands beside those gates and is
+  left whole. Six of the fix's nets are therefore about 70 um long, which costs
+  nothing at the 10 ns `apb_clk` period (worst setup through the fix 9.32 ns).
+- Release 1.3's Liberty views move the APB scan ports most against release 1.2
+  (`scan_apb_out` 14.2 ps later at SS, setup of `scan_apb_in` 7.3 ps larger),
+  since their buffers stand beside the rewired spares, and the own report's
+  `core_clk` insertion rose from 308.6 to 309.2 ps with an unchanged tree. A top
+  must time its scan paths again with the new views.
+- Release 1.3's stage stops on a routing marker (FLW-1331) or on a wire that
+  meets a pin away from its access points (FLW-1311). Neither stop has been
+  seen on a bad input; a fix table naming a spare outside `apb_west` (FLW-1302)
+  and one moving a pin that no start gate drives (FLW-1307) were run by hand
+  and stopped the stage, and these runs are not kept as tests.
+- `flow/finish_gds.py` only warns when KLayout cannot find the technology's via
+  definitions, which the stack writes into the layer file with absolute paths,
+  and then writes a GDS without signal vias. It happened once in development,
+  on a build folder moved from another checkout, and the layout digest showed
+  it. A clean checkout is not affected, and the sign-off's `drc` and `lvs`
+  compare the GDS with the database.
 - Seven spare flops stand out from their islands toward the leaves that take
   them (both of `apb_west` by 22.9 um, both of `compressor_southeast` by 13.9
   um, both of `staging_lower` by 8.3 um and one of `lane3_lower` by 8.8 um),
@@ -246,14 +304,14 @@ Known weaknesses:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `iseo_dss.sv` is the top |
 | `tb/` | self-checking testbench, reference model, own SRAM models |
-| `eco/` | release 1.1's RTL and testbench changes as patches, which make applies to a copy of release 1.0's sources |
+| `eco/` | RTL and testbench changes as patches, which make applies to copies of release 1.0's sources: release 1.1's round bytes (1, 2) and release 1.3's BUSY after an APB reset (3, 4, on top of release 1.1's) |
 | `model/` | Murphi models of the request and return messages and of the tag pipeline |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the shared interface budgets |
-| `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage, release 1.1's ECO stage (`eco1.tcl`, `eco1_diff.py`, `eco1.mk`), and release 1.2's spare-island table and make rules (`spares.tcl`, `eco2.mk`) |
-| `signoff/` | sign-off configurations of the three levels, their shared settings, locked limits and the list of open items |
+| `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage, release 1.1's ECO stage (`eco1.tcl`, `eco1_diff.py`, `eco1.mk`), release 1.2's spare-island table and make rules (`spares.tcl`, `eco2.mk`), and release 1.3's metal-only stage, connection table and make rules (`eco3.tcl`, `eco3_fix.tcl`, `eco3.mk`) |
+| `signoff/` | sign-off configurations of the four levels, their shared settings, locked limits and the list of open items |
 | `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, random start states, scan shift, Vt share, clock tree, GDS layers, feed points, port lists, timing abstract, drop and SRAM power figures, wire contacts on pins, layout picture, layout digest, spare list, tool versions |
 | `tests/` | each own check run on a bad input |
-| `views/` | committed digest of release 1.2's placed cells and GDS layers |
+| `views/` | committed digests of the placed cells and GDS layers of releases 1.2 and 1.3 |
 | `doc/` | plan, interface, design review, models, integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and `signoff.csv`, the recorded sign-off figures |
 
@@ -275,9 +333,11 @@ beside the flow through placement, then the four-state Icarus run, the
 power-on run from 60 random start states, each with its run on a damaged RTL
 copy, the early sign-off on the placed database, the floorplan
 check and that check's run on a damaged database. The same sign-off checks and
-the four-state run on the ECO's patched copy (`signoff/iseo_dss_eco1.toml`) run
-beside those later steps, and so does the early sign-off of both ECO levels
-(`iseo_dss_eco1` and `iseo_dss_eco2`) on the patched copy's synthesized netlist.
+the four-state run on the patched copies of release 1.1
+(`signoff/iseo_dss_eco1.toml`) and release 1.3 (`signoff/iseo_dss_eco3.toml`)
+run beside those later steps, and so does the early sign-off of the ECO levels,
+`iseo_dss_eco1` and `iseo_dss_eco2` on release 1.1's synthesized netlist and
+`iseo_dss_eco3` on release 1.3's.
 An early step passes only with SIGNOFF PARTIAL and no failed check. Its last
 line is `N passed, N failed`.
 
@@ -298,7 +358,7 @@ Single steps:
     make pin-contacts       # wires that meet a pin in a gcell without its access points, on the routed database
     make finish             # fill, GDS, DEF and netlist
     make handoff            # hand-off views in build/handoff: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
-    make signoff            # tool versions, then each release to GDS with its views, own checks and sign-off, each level's checks beside the next level's stages (178 minutes for the three levels at 8 threads in R22 on this machine)
+    make signoff            # tool versions, then each release to GDS with its views, own checks and sign-off, each level's checks beside the next level's stages (178 minutes for the three levels of release 1.2 at 8 threads in R22 on this machine)
     make tool-versions      # versions of every tool in build/tool_versions.txt, which make signoff writes first
     make tests-bad          # each own check on a bad input
     make tests-bad-spares PLACED_DB=...  # the floorplan check's spare rules on damaged copies of a database with spares, and on spares rewired that FLOORPLAN_SPARES_USED does not name
@@ -324,19 +384,37 @@ Single steps:
     make eco2-early         # early sign-off of iseo_dss_eco2 on the patched copy's netlist
     make eco2-tests-bad     # the spare rules and the netlist runs on damaged copies of release 1.2's database and netlist
     make eco2-signoff       # release 1.2's views, spare list, digest, own checks, their bad-input tests and sign-off
+    make eco3-sources       # release 1.1's patched copy with eco/3 and eco/4 applied, in build/eco3/src
+    make eco3-synth         # synthesis of release 1.3's patched copy, the netlist that equiv proves against
+    make eco3               # release 1.3's metal-only stage on release 1.2's final database
+    make eco3-finish        # fill, GDS, DEF and netlist of release 1.3
+    make eco3-handoff       # hand-off views of release 1.3 in build/eco3/handoff, with the spare list marking the used spares
+    make eco3-spares        # spare list of release 1.3 with its used column
+    make eco3-digest        # digest of release 1.3's placed cells and GDS layers, build/eco3/flow/layout_digest.txt
+    make eco3-check-scan    # one own check on release 1.3, named as for release 1.0
+    make eco3-checks        # every own check on release 1.3
+    make eco3-bench         # lock, design and bench checks of the sign-off on release 1.3's patched copy
+    make eco3-ci-signoff    # CI's sign-off checks on release 1.3's patched copy
+    make eco3-xcheck-rtl    # four-state run of release 1.3's patched RTL
+    make eco3-early         # early sign-off of iseo_dss_eco3 on its synthesized netlist
+    make eco3-tests-bad     # the spare rules and the netlist runs on damaged copies of release 1.3's database and netlist
+    make eco3-signoff       # release 1.3's views, spare list, digest, own checks, their bad-input tests and sign-off
 
 `make signoff RECORD=--record` also renews `runs/signoff.csv`, and
 `RELEASE=--release` applies the sign-off's release bars. Every level records
-into that file under its own name (`iseo_dss`, `iseo_dss_eco1` and
-`iseo_dss_eco2`), and a recording run renews only its own level's rows. Release
+into that file under its own name (`iseo_dss`, `iseo_dss_eco1`,
+`iseo_dss_eco2` and `iseo_dss_eco3`), and a recording run renews only its own
+level's rows. Release
 1.0's sign-off writes to `build/signoff/iseo_dss` and `build/signoff/release`,
 release 1.1's to `build/signoff/iseo_dss_eco1` and `build/signoff/release_eco1`,
-and release 1.2's to `build/signoff/iseo_dss_eco2` and
-`build/signoff/release_eco2`. Each stage is redone only when the content of its
+release 1.2's to `build/signoff/iseo_dss_eco2` and
+`build/signoff/release_eco2`, and release 1.3's to `build/signoff/iseo_dss_eco3`
+and `build/signoff/release_eco3`. Each stage is redone only when the content of its
 inputs changes, and every stage up to a release's final database runs at 8
 threads whatever `THREADS` says, which sets only the checks, views and sign-off.
 Release 1.2's sign-off compares `views/iseo_dss_eco2.digest` with the digest of
-the database just built, so a rebuild that moves any cell or shape fails it. A
+the database just built, and release 1.3's `views/iseo_dss_eco3.digest`, so a
+rebuild that moves any cell or shape fails it. A
 change that is meant to move them is a new release, whose digest is written by
 `make eco2-digest` in a make-driven trial and committed before its release run. `build/` holds every result and can be
 removed at any time. The hand-off views and what each rests on are described in
