@@ -276,7 +276,7 @@
    // an access on every port in the first cycle after a core reset ends
 --- /dev/null
 +++ b/tb/iseo_busy_runs.sv
-@@ -0,0 +1,488 @@
+@@ -0,0 +1,489 @@
 +module iseo_busy_runs;
 +  import iseo_dss_model::*;
 +
@@ -300,6 +300,10 @@
 +  localparam int BEFORE_REFRESH = 1;
 +  localparam int IN_CLEAR = 2;
 +  localparam int REFRESHED = 3;
++
++  // reads that fell before the first refresh, and STATUS states over several bursts
++  int reads_before = 0;
++  int seen [4];
 +
 +  function automatic void fail(input string message);
 +    iseo_dss_tb.steps.fail(message);
@@ -420,8 +424,6 @@
 +  // refresh and 0 from then on, CLEARING clears at most once after that refresh, and ABORTED stays
 +  // 0. While the registers see the core in reset, and only then, BUSY and CLEARING both read 1.
 +  // With busy_through_reset set no read before the core reset ends shows a refresh.
-+  int seen [4];
-+
 +  task automatic check_burst(input string name, input realtime core_fall, input realtime core_rise,
 +                             input realtime apb_rise, input bit busy_through_reset, input bit first_cycle);
 +    int      state;
@@ -500,12 +502,11 @@
 +    return int'((last - $realtime) / 40.0) + 2;
 +  endfunction
 +
-+  int reads_before = 0;
-+
 +  // BUSY in every read after an APB reset, the reads starting in each of the four cycles that a
 +  // transfer takes, with the core idle, in the tag clear and with a round running
 +  task automatic busy_reads();
 +    int          target;
++    int          before_end;
 +    realtime     release_time;
 +    logic [31:0] info;
 +
@@ -546,10 +547,10 @@
 +    if (iseo_dss_tb.board.rounds_ended != target) begin
 +      fail("bench fault: the round did not end during the reads");
 +    end else begin
-+      target = 0;
++      before_end = 0;
 +      foreach (iseo_dss_tb.apb.burst_data[n]) begin
 +        if (iseo_dss_tb.apb.burst_time[n] < iseo_dss_tb.board.info_time) begin
-+          target++;
++          before_end++;
 +          if (!iseo_dss_tb.apb.burst_data[n][0]) begin
 +            fail($sformatf("round running after an APB reset: %0s, BUSY 0 before the round ended", read_text(n)));
 +          end
@@ -558,10 +559,10 @@
 +          fail($sformatf("round running after an APB reset: %0s, BUSY 1 long after the round ended", read_text(n)));
 +        end
 +      end
-+      if (target < 4) begin
++      if (before_end < 4) begin
 +        fail("bench fault: the round ended too soon after the APB reset");
 +      end
-+      $display("%t NOTE round running after an APB reset: BUSY read 1 in all %0d reads before its end", $realtime, target);
++      $display("%t NOTE round running after an APB reset: %0d reads before its end", $realtime, before_end);
 +    end
 +    iseo_dss_tb.steps.wait_not_busy();
 +    iseo_dss_tb.steps.round(64'h1, '0, 20000);
