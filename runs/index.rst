@@ -250,3 +250,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,949
      - 8,823.7
+   * - `R23 <r23_eco3_plan.rst>`_ release 1.3 metal-fix plan
+     - ``c333e29``
+     - gate-level change in seven apb_west spares, layers held, ceiling of 14 nets; make-driven trial on R22's database with its sign-off (every logic, timing, layout and deck check passed; goals open for want of the bench, which ran apart)
+     - +14.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 59,949
+     - 8,823.7

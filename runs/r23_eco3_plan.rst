@@ -173,3 +173,39 @@ They are routed again with M4 as their top layer, so only M1 to M4 and V1 to V3
 can change. The frozen check holds V4, M5, V5, M6, V6 and M7, which no net of
 the fix uses before or after. The ceiling on ``nets_rerouted`` is 14, the count
 of the fix's own nets, and every cell figure is held at 0.
+
+Trial
+-----
+
+``flow/eco3.tcl`` was then run by make (``make eco3-finish eco3-digest
+THREADS=8``) on R22's release 1.2 database, and its digest was committed as
+``views/iseo_dss_eco3.digest``. The stage took 5.4 minutes at 8 threads and the
+finish one more, and two runs in different folders gave byte-identical
+``5_4_eco.odb``:
+
+.. code-block:: text
+
+   [INFO FLW-1310] eco3: 14 nets with changed pins (6 new): apb_reset_tree_leaf_0_net u_regs._81_ u_regs._94_ u_regs.core_running u_regs.status_capture spare_apb_west_high spare_apb_west_low spare_apb_west_flop_1_scan busy_fix_capture_n busy_fix_loaded_next busy_fix_start_free_n busy_fix_start_free busy_fix_read_n busy_fix_read
+   [INFO FLW-1330] eco3 route: 62198 nets held as 1387956 special shapes, 14 nets to route
+   [INFO FLW-1318] eco3: 14 nets routed up to M4, 0 drc markers, 0 pin contacts away from access points
+   [INFO FLW-1319] eco3, routed: setup wns 14.7 ps, tns 0.0 ps at ss, hold wns 7.9 ps at ff, 26.2 ps at ss
+   [INFO FLW-1320] eco3: worst paths through the fix's nets: setup 9322.7 ps at ss, hold 26.5 ps at ff
+   [INFO FLW-1321] eco3: cells added 0, removed 0, resized 0, moved 0 (fill included); nets routed 14; the fix's nets use M1 V1 M2 V2 M3 V3 M4 in the start database and M1 V1 M2 V2 M3 V3 M4 now
+
+The worst hold through the fix's nets is the scan link from
+``spare_apb_west_flop_1`` to ``spare_apb_west_flop_0/SI``, and the new data
+input of ``spare_apb_west_flop_1`` has 47.5 ps. The sign-off of the trial with
+``--only logic,timing,layout,decks,rebuilt,goals`` passed 23 checks (frozen 12
+of 12 items with V4 to M7 held, ``nets_rerouted`` 14, drc 0 violations, lvs,
+equiv and rtl each passed), and failed only goals, whose bench figures come from
+the bench, which was not in that run. The bench, coverage and mutants on release
+1.3's patched copy passed apart (``make eco3-ci-signoff``), as did every own
+check on the trial's database and netlist.
+
+Against release 1.2's committed digest, the per-layer lines differ on 19/0,
+20/0, 21/0, 25/0, 30/0, 35/0 and 40/0 (M1, M2, V1, V2, M3, V3, M4), and the cell
+line and every other layer are equal. A first finish of the trial wrote a GDS
+without signal vias, because the build folder had been moved from another
+checkout and the layer file names the LEF files by absolute path. KLayout only
+warned, and the digest showed every via layer changed. The finish was run again
+with the path restored, and this GDS is the one recorded.

@@ -263,12 +263,17 @@ Known weaknesses:
   cannot differ at 8 lanes: the record register stalls only in the cycle after
   a second half-line, when the stage ahead holds a first half or nothing.
   These runs are not kept as a test of the project.
+- The interface specification's CLEARING text is loose after a core reset: in
+  every release CLEARING reads 0 from the cycle in which the registers see the
+  core reset end until the next status refresh, although the tag clear runs.
+  The bench's monitor tolerates that window.
 - Mutant survivors 9 (a START accepted while the previous acknowledge is still
   high) and 93 (a reset that the stream port clears by itself within two
   cycles). Neither can be reached at the specified clocks and reset lengths:
   the acknowledge falls within four `apb_clk` cycles, long before BUSY can
   clear, and the shortest core reset is 44 cycles. `mutants.keep` takes a whole
-  module, so they are not listed there.
+  module, so they are not listed there. Release 1.3's patched copy leaves the
+  same two (29 of 30 caught, one proved equivalent).
 - The Liberty abstract's arcs are scalar and hold for the constraints'
   `BUFx4_ASAP7_75t_R` at every input and clock pin. A top whose drivers give
   another slew at the pins is not modelled exactly. The abstract check times
