@@ -19,7 +19,7 @@ cells on their scan links), each grown by 1 um to show at this scale.
 
 ## Status
 
-Release 1.3 is commit `RELEASE13`. From it, `STATUS.BUSY` reads 1 after an APB
+Release 1.3 is commit `bbe5bd6`. From it, `STATUS.BUSY` reads 1 after an APB
 reset until the registers' first status refresh that loads the status fields,
 and a START in that window is refused with `apb_pslverr` (interface
 specification, Registers), so a driver that reloads and starts at once no longer
@@ -233,10 +233,12 @@ Known weaknesses:
   four-state run on the netlist counts the cycles with an unknown chain output
   instead of failing on them, since a chain ends on a data register without
   reset.
-- `flow/eco2.tcl` repeats cell and pin bookkeeping, the clock-leaf walk and the
-  routing retry of `flow/eco1.tcl` and `flow/eco.tcl`, which are kept as their
-  releases built them (the duplicates listing of this tree, pairs D1 and D2).
-  Some bad-input test scripts share their setup lines.
+- `flow/eco2.tcl` and `flow/eco3.tcl` repeat cell and pin bookkeeping, the
+  clock-leaf walk, the routing retry and the figure count of `flow/eco1.tcl`
+  and `flow/eco.tcl`, which are kept as their releases built them, and
+  `flow/eco3.mk` repeats the patched-copy rules of `flow/eco1.mk` and the level
+  rules of `flow/eco2.mk` (the duplicates listing of this tree). Some bad-input
+  test scripts share their setup lines.
 - Release 1.1's floorplan check on the ECO's final database leaves out the rule
   that the pin channels keep room for hold buffers (`FLOORPLAN_ROUTED=1`),
   because a routed and filled database has used that room: R18's final
