@@ -425,8 +425,9 @@ held base layers held. Five faults were shown, and the plan's section Release
      - The register is set only by a capture that loads the fields, one taken
        while the core is not seen in reset (``status_capture`` and
        ``core_running`` into the spare NAND2).
-     - bench: a core reset falling in each cycle of the first status refresh
-       after an APB reset, with BUSY checked every cycle
+     - bench run ``busy_refresh`` of release 1.3's patched copy: a core reset
+       falling in each ``core_clk`` cycle over the first status refresh after
+       an APB reset, with STATUS read every cycle
    * - MO-2
      - An APB reset, then a core reset seen before any refresh. The
        specification's Registers text, Core reset alone and the start-table
@@ -437,8 +438,9 @@ held base layers held. Five faults were shown, and the plan's section Release
      - ABORTED is defined on the round part of BUSY, the reset part does not
        clear on a core reset, and every place of the interface specification
        that states BUSY or ABORTED around a reset carries the release 1.3 rule.
-     - bench: an APB reset and a core reset in both orders and overlapping,
-       with BUSY, CLEARING and ABORTED checked
+     - bench run ``busy_order``: an APB reset and a core reset in both orders
+       and overlapping, with BUSY, CLEARING and ABORTED checked; the
+       specification's section Registers and its start table
    * - MO-3
      - The routing session of the earlier ECOs routes with M2 to M7, and the
        detailed router moves neighbours and clock trunks whatever their flags
@@ -451,7 +453,8 @@ held base layers held. Five faults were shown, and the plan's section Release
        fix's nets are routed with M4 as top layer, ``nets_rerouted`` is held to
        exactly the fix's 14 nets, and a routing marker or pin-contact hit stops
        the stage.
-     - frozen check's held layers and ``nets_rerouted`` in the release run
+     - frozen check's held layers and ``nets_rerouted`` in the trial (R23) and
+       the release run (R24)
    * - MO-4
      - Release 1.2 sets every spare dont-touch and the floorplan check requires
        it, so the first connection to a spare stops on dont-touch, or, with the
@@ -462,12 +465,18 @@ held base layers held. Five faults were shown, and the plan's section Release
      - floorplan check's spare rules on release 1.3's database, and its bad
        test with a rewired spare that the list does not name
    * - MO-5
-     - CI ran only the early sign-off on an ECO level, which runs no test. A
+     - CI steps ``eco3_rtl`` and ``eco3_xcheck``; bench runs ``reset_first``
+       and ``round_bytes``, which failed a copy of the RTL whose START decision
+       leaves out the new register (run by hand, not kept as a test) ran only the early sign-off on an ECO level, which runs no test. A
        patch that ORs the new register into the STATUS read but not into the
        START decision would land, and the failing bench case would show only in
        the release run.
      - medium
-     - CI runs release 1.3's patched copy through the sign-off's lock, design
+     - CI steps ``eco3_rtl`` and ``eco3_xcheck``; bench runs ``reset_first``
+       and ``round_bytes``, which failed a copy of the RTL whose START decision
+       leaves out the new register (run by hand, not kept as a test) runs release 1.3's patched copy through the sign-off's lock, design
        and bench checks with mutants and coverage, and its four-state run, as it
        does release 1.1's.
-     - CI
+     - CI steps ``eco3_rtl`` and ``eco3_xcheck``; bench runs ``reset_first``
+       and ``round_bytes``, which failed a copy of the RTL whose START decision
+       leaves out the new register (run by hand, not kept as a test)

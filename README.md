@@ -35,7 +35,9 @@ make-driven trial on R22's release 1.2 database gave the committed digest
 `views/iseo_dss_eco3.digest` and passed every logic, timing, layout and deck
 check of the sign-off. The release run R24 (clean `make signoff THREADS=8
 RECORD=--record RELEASE=--release` of that commit) has not ended yet, so
-release 1.3 is **not signed off** yet.
+release 1.3 is **not signed off** yet. CI passed on commit `bbe5bd6` on a clean
+checkout with an empty home folder (18 passed, 0 failed, 14 minutes, beside
+the release run).
 
 | Figure | Release 1.2 (R22) | Release 1.3 (trial, R23) |
 |---|---|---|
