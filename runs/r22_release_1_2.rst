@@ -87,7 +87,7 @@ their leaves. The spare
 list ``build/eco2/handoff/iseo_dss_spares.txt`` gives every spare's place, and
 the integration notes give the inventory by island.
 
-.. image:: ../doc/figures/routed.png
+.. image:: ../doc/figures/routed_eco2.png
    :alt: release 1.2's routed database, spares and their delay cells in orange
 
 Leaves and chains

@@ -8,14 +8,17 @@ the migration DMA on a 256-bit AXI4-Stream. Rounds are started and configured ov
 APB. The block is one flat level, `iseo_dss`, on ASAP7's seven-metal stack (M1 to
 M7) at 1.1 GHz, with 22 SRAM macros and about 59,000 standard cells as routed.
 
-![Routed design: tag banks north-west, staging north, output buffer south-east, release 1.2's spare islands in orange](doc/figures/routed.png)
+![Routed design: tag banks north-west, staging north, output buffer south-east, release 1.3's used spares in orange and its new wires in purple](doc/figures/routed.png)
 
-The picture is release 1.2's routed database from run R22, drawn by
-`scripts/layout_picture.py` with release 1.1's database as the start. Blue
-boxes are the SRAM macros, red the M7 power straps and the M7 signal wires
-(over the staging channel and the output buffer), grey the standard-cell rows,
-and orange the cells that release 1.2 added (the 27 spare islands and the delay
-cells on their scan links), each grown by 1 um to show at this scale.
+The picture is release 1.3's routed database from run R24, drawn by
+`scripts/layout_picture.py` with the fix's spares and nets named. Blue boxes are
+the SRAM macros, red the M7 power straps and the M7 signal wires (over the
+staging channel and the output buffer), grey the standard-cell rows, orange the
+seven spares of `apb_west` that release 1.3 uses and purple the routing of the
+fix's 14 nets, each grown to show at this scale. The window at the south-west
+corner, from x = 0 to 85 um and y = 15 to 45 um:
+
+![Release 1.3's fix: the apb_west spares at the west edge and the wires to the registers' start and status gates](doc/figures/eco3_fix.png)
 
 ## Status
 
