@@ -79,8 +79,9 @@ eco3-tests-bad: $(ECO3_SRC)/design.json $(ECO3_FLOW)/6_final.gds
 	$(call check_level,iseo_dss_eco3,$(ECO3_LEVEL),$(ECO3_TESTS_BAD))
 
 # The digest is made before the sign-off, whose rebuilt check compares it with the committed
-# one, views/iseo_dss_eco3.digest.
-eco3-signoff: $(ECO3_SRC)/design.json $(ECO3_FLOW)/6_final.gds
+# one, views/iseo_dss_eco3.digest. The stage does not read the patched copy's synthesis, so the
+# sign-off, whose equiv proves the database against it, names it here.
+eco3-signoff: $(ECO3_SRC)/design.json $(ECO3_FLOW)/1_synth.v $(ECO3_FLOW)/6_final.gds
 	$(call sign_off_level,iseo_dss_eco3,$(ECO3_LEVEL),handoff spare-list layout-digest $(OWN_CHECKS) $(ECO3_TESTS_BAD),$(ECO3_SIGNOFF),iseo_dss_eco3,release_eco3)
 
 # checks on the patched sources alone, and the four-state run of their rtl
