@@ -260,3 +260,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,949
      - 8,823.7
+   * - `R24 <r24_release_1_3.rst>`_ release 1.3
+     - ``bbe5bd6``
+     - release run: releases 1.0 to 1.2 rebuilt and signed off again (SIGNOFF PASS, release bars SIGNOFF PASS), release 1.3 built byte-identical to the trial with its digest equal, every own check passing on all four levels; release 1.3's sign-off SIGNOFF FAIL (27 passed) for want of the patched copy's synthesized netlist, which make did not build (fixed in ``72b1e91``)
+     - +14.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 59,949
+     - 8,823.7

@@ -47,3 +47,18 @@ iseo_dss_eco2,setup_slack_ns,0.014656
 iseo_dss_eco2,synth_cells,56379
 iseo_dss_eco2,timed_endpoints,49202
 iseo_dss_eco2,wire_length_um,498630
+iseo_dss_eco3,bench_line_rate_pct,50
+iseo_dss_eco3,bench_scan_cycles,256
+iseo_dss_eco3,bench_stream_busy_pct,100
+iseo_dss_eco3,cell_area_um2,8823.66
+iseo_dss_eco3,core_area_um2,41903.2
+iseo_dss_eco3,die_area_um2,42810.4
+iseo_dss_eco3,excepted_endpoints,712
+iseo_dss_eco3,exceptions,8
+iseo_dss_eco3,hold_slack_ns,0.007861
+iseo_dss_eco3,max_delays_ns,0.909
+iseo_dss_eco3,period_ns,0.909
+iseo_dss_eco3,power_mw,128.902
+iseo_dss_eco3,setup_slack_ns,0.014656
+iseo_dss_eco3,timed_endpoints,49204
+iseo_dss_eco3,wire_length_um,499177

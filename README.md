@@ -22,30 +22,37 @@ corner, from x = 0 to 85 um and y = 15 to 45 um:
 
 ## Status
 
-Release 1.3 is commit `bbe5bd6`. From it, `STATUS.BUSY` reads 1 after an APB
-reset until the registers' first status refresh that loads the status fields,
-and a START in that window is refused with `apb_pslverr` (interface
-specification, Registers), so a driver that reloads and starts at once no longer
-meets a round that the core still runs. The change is made in metal alone on
-release 1.2's final database (plan, Release 1.3): seven spares of the
-`apb_west` island are rewired, and no cell is added, removed, moved or resized.
-The RTL and bench changes are `eco/3_busy_reset_rtl.patch` and
-`eco/4_busy_reset_bench.patch` on release 1.1's patched copy, the ECO stage is
-`flow/eco3.tcl` with its connection table `flow/eco3_fix.tcl`, and the level
-`iseo_dss_eco3` is held to release 1.0's limits. The plan (run record R23)
-derives the gate-level change, the spares, the layers and the ceiling. Its
-make-driven trial on R22's release 1.2 database gave the committed digest
-`views/iseo_dss_eco3.digest` and passed every logic, timing, layout and deck
-check of the sign-off. The release run R24 (clean `make signoff THREADS=8
-RECORD=--record RELEASE=--release` of that commit) has not ended yet, so
-release 1.3 is **not signed off** yet. CI passed on commit `bbe5bd6` on a clean
-checkout with an empty home folder (18 passed, 0 failed, 14 minutes, beside
-the release run).
+Release 1.3 is commit `bbe5bd6`, with the make fix of commit `72b1e91`, and
+is **not signed off**. From it, `STATUS.BUSY` reads 1 after an APB reset until
+the registers' first status refresh that loads the status fields, and a START
+in that window is refused with `apb_pslverr` (interface specification,
+Registers), so a driver that reloads and starts at once no longer meets a round
+that the core still runs. The change is made in metal alone on release 1.2's
+final database (plan, Release 1.3): seven spares of the `apb_west` island are
+rewired, and no cell is added, removed, moved or resized. The RTL and bench
+changes are `eco/3_busy_reset_rtl.patch` and `eco/4_busy_reset_bench.patch` on
+release 1.1's patched copy, the ECO stage is `flow/eco3.tcl` with its
+connection table `flow/eco3_fix.tcl`, and the level `iseo_dss_eco3` is held to
+release 1.0's limits. The plan (run record R23) derives the gate-level change,
+the spares, the layers and the ceiling.
 
-| Figure | Release 1.2 (R22) | Release 1.3 (trial, R23) |
+Its release run R24 took a clean checkout of `bbe5bd6` with an empty build
+folder and an empty home folder through `make signoff THREADS=8 RECORD=--record
+RELEASE=--release` in 190 minutes on this machine. It rebuilt releases 1.0 to 1.2 byte-identical to R22 and
+signed them off again, and built release 1.3 byte-identical to the plan's trial,
+its digest equal to the committed one. Every own check passed on all four
+levels. Release 1.3's sign-off ended SIGNOFF FAIL with 27 checks passed (28
+under the release bars): `equiv`, `size` and `gatesim` found no synthesized netlist of the patched copy,
+because `make eco3-signoff` did not build it and the stage does not read it.
+Commit `72b1e91` adds that prerequisite. Release 1.3 needs a clean release run
+of a commit that holds it, so `signoff/pending` holds no row for it. CI passed
+on commit `bbe5bd6` on a clean checkout with an empty home folder (18 passed, 0
+failed, 14 minutes, beside the release run).
+
+| Figure | Release 1.2 (R22) | Release 1.3 (R24) |
 |---|---|---|
-| setup at SS (sign-off) | +14.7 ps | +14.7 ps; paths through the fix +9,322.7 ps (`apb_clk`) |
-| hold at FF (sign-off) | +7.9 ps | +7.9 ps; paths through the fix +26.5 ps |
+| setup at SS (sign-off), `core_clk` and `apb_clk` | +14.7 ps, +5,750.0 ps | +14.7 ps, +5,750.0 ps (through the fix +9,322.7 ps) |
+| hold at FF (sign-off), `core_clk` and `apb_clk` | +7.9 ps, +11.3 ps | +7.9 ps, +11.3 ps (through the fix +26.5 ps) |
 | `core_clk` insertion and skew at SS (own report) | 308.6 ps, 67.1 ps | 309.2 ps, 67.1 ps |
 | `apb_clk` insertion and skew at SS (own report) | 142.0 ps, 30.6 ps | 142.0 ps, 30.6 ps |
 | worst static drop; power in the workload (sign-off) | 2.07%; 128.9 mW | 2.07%; 128.9 mW |
@@ -53,13 +60,12 @@ the release run).
 | spares used, left | 0, 540 | 7 (all in `apb_west`), 533 |
 | masks changed against release 1.2 | | M1, V1, M2, V2, M3, V3, M4 |
 
-| Figure | Bound (R23) | Release 1.3 (trial) |
+| Figure | Bound (R23) | Release 1.3 (R24) |
 |---|---|---|
 | `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` | 0 | 0, 0, 0, 0 |
 | `nets_rerouted` | 14 | 14 |
 | held layers (`frozen`) | V4, M5, V5, M6, V6, M7 unchanged | unchanged |
-| ECO stage run time | | 5.4 minutes at 8 threads, then 1 for fill, DEF, netlist and GDS |
-
+| ECO stage run time | | 4 minutes at 8 threads, then 7 for fill, DEF, netlist and GDS beside release 1.2's checks |
 
 Release 1.2 is commit `6826806` and stays **signed off** by its release run R22. It adds 27 islands of spare cells (540
 cells: 54 scan flops, 432 gates and buffers, 54 tie cells) to release 1.1's
