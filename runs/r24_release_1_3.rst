@@ -194,6 +194,27 @@ spares (``apb_west``: 20, 7 used, 13 left). The bad-input tests failed the
 spare rules on a copy with a spare rewired that the list does not name, and
 both netlist runs on their damaged netlists.
 
+Sign-off after the synthesis
+---------------------------
+
+After the run, ``make eco3-synth`` built the missing netlist in R24's build
+folder, and the sign-off of ``iseo_dss_eco3`` was run once more on that folder
+without ``--record`` or ``--release`` (01:21 to 01:42 UTC):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  equiv        6 of 6 items passed, 191 s
+   PASS  gatesim      24 of 24 items passed, 1117 s
+   FAIL  record       16 of 17 items passed, 0 s
+   SIGNOFF FAIL iseo_dss_eco3 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+Every check that R24 had run passed again, and the three that had stopped
+passed. ``record`` failed because R24's recording sign-off, which had no
+netlist, wrote no ``synth_cells`` row for the level; a recording run writes
+it. This run is no release run: it started from a build folder that R24 had
+left, with one stage added by hand.
+
 Masks
 -----
 
@@ -204,6 +225,7 @@ M7 and every base layer.
 Not checked
 -----------
 
-Release 1.3 has no clean release run that passed. The stage's stops on a
+Release 1.3 has no clean release run that passed, and its rows of
+``runs/signoff.csv`` lack ``synth_cells`` until one records them. The stage's stops on a
 routing marker and on a wire meeting a pin away from its access points were
 never seen on a bad input. The netlist runs have none of the RTL's assertions.

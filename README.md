@@ -44,10 +44,15 @@ its digest equal to the committed one. Every own check passed on all four
 levels. Release 1.3's sign-off ended SIGNOFF FAIL with 27 checks passed (28
 under the release bars): `equiv`, `size` and `gatesim` found no synthesized netlist of the patched copy,
 because `make eco3-signoff` did not build it and the stage does not read it.
-Commit `72b1e91` adds that prerequisite. Release 1.3 needs a clean release run
-of a commit that holds it, so `signoff/pending` holds no row for it. CI passed
-on commit `bbe5bd6` on a clean checkout with an empty home folder (18 passed, 0
-failed, 14 minutes, beside the release run).
+Commit `72b1e91` adds that prerequisite. With the netlist built by hand in
+R24's build folder, the level's sign-off passed those three and every other
+check it had run (30 passed), and failed only `record`, since R24's recording
+run wrote no `synth_cells` row without the netlist. Release 1.3 needs a clean
+release run of a commit that holds the fix, which also records that row, so
+`signoff/pending` holds no row for these checks. CI passed on commit `bbe5bd6`
+(18 passed, 0 failed, 14 minutes, beside the release run) and on commit
+`59ab9c8` (18 passed, 0 failed, 17 minutes), each on a clean checkout with an
+empty home folder.
 
 | Figure | Release 1.2 (R22) | Release 1.3 (R24) |
 |---|---|---|
