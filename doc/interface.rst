@@ -580,12 +580,18 @@ core reset has ended, and at power-up until the first refresh after both resets.
 Releases 1.0 to 1.2 have no reset part, and there BUSY reads 0 after an APB reset
 until the first refresh.
 
-CLEARING shows that the core is in reset or running the tag clear. ABORTED is set
-when the registers see a core reset while the round part of BUSY is set, and is
-cleared by writing 1 to bit 2 of ``STATUS`` or by an APB reset. An APB reset
-followed by a core reset that the registers see before the first refresh
-therefore leaves ABORTED at 0 in release 1.3, since no START can be accepted in
-between.
+CLEARING shows that the core is in reset or running the tag clear, as the registers
+see it: it reads 1 while they see the core in reset, and from the cycle in which
+they see the reset end it reads the tag clear as the status fields hold it. Those
+fields are cleared by the core reset, so CLEARING reads 0 from that cycle until the
+first status refresh after it, although the tag clear runs; each refresh from then
+on shows whether the tag clear still runs. This holds in every release. A START
+written in that window with BUSY = 0 is accepted, and its round starts when the tag
+clear ends (see `Round start and configuration`_). ABORTED is set when the registers
+see a core reset while the round part of BUSY is set, and is cleared by writing 1 to
+bit 2 of ``STATUS`` or by an APB reset. An APB reset followed by a core reset that
+the registers see before the first refresh therefore leaves ABORTED at 0 in release
+1.3, since no START can be accepted in between.
 
 The status fields that come from the core (BUSY's round part, CLEARING,
 ``ROUND_INFO`` and ``RET_ERRORS``) are refreshed at least every 24 ``apb_clk``

@@ -78,6 +78,11 @@ ECO3_TESTS_BAD := tests-bad-spares tests-bad-netlist
 eco3-tests-bad: $(ECO3_SRC)/design.json $(ECO3_FLOW)/6_final.gds
 	$(call check_level,iseo_dss_eco3,$(ECO3_LEVEL),$(ECO3_TESTS_BAD))
 
+# the stage's stops on bad fix tables and on damaged copies of release 1.2's final database
+.PHONY: eco3-tests-stage
+eco3-tests-stage: $(ECO2_FLOW)/6_final.gds
+	ECO_START_DB=$(ECO2_FLOW)/6_final.odb THREADS=$(THREADS) tests/eco3_stage_bad.sh
+
 # The digest is made before the sign-off, whose rebuilt check compares it with the committed
 # one, views/iseo_dss_eco3.digest. The stage does not read the patched copy's synthesis, so the
 # sign-off, whose equiv proves the database against it, names it here.

@@ -281,10 +281,11 @@ Known weaknesses:
   cannot differ at 8 lanes: the record register stalls only in the cycle after
   a second half-line, when the stage ahead holds a first half or nothing.
   These runs are not kept as a test of the project.
-- The interface specification's CLEARING text is loose after a core reset: in
-  every release CLEARING reads 0 from the cycle in which the registers see the
-  core reset end until the next status refresh, although the tag clear runs.
-  The bench's monitor tolerates that window.
+- In every release CLEARING reads 0 from the cycle in which the registers see
+  a core reset end until the next status refresh, although the tag clear runs.
+  The interface specification (Registers) now states that window and what a
+  START in it does; the benches of releases 1.0 to 1.3 tolerate the window and
+  do not check that CLEARING reads 0 in it.
 - Mutant survivors 9 (a START accepted while the previous acknowledge is still
   high) and 93 (a reset that the stream port clears by itself within two
   cycles). Neither can be reached at the specified clocks and reset lengths:
