@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -16,8 +17,19 @@ arguments = parser.parse_args()
 # def with the lef views that the technology names
 technology = db.Technology()
 technology.load(arguments.tech)
+# KLayout only warns on a LEF file that it cannot open, and then leaves the vias that the file
+# defines out of the wires. The layer file names its LEF files with absolute paths, or relative
+# to the DEF's folder.
+options = technology.load_layout_options
+missing = [
+    path
+    for path in options.lefdef_config.lef_files
+    if not os.path.isfile(os.path.join(os.path.dirname(os.path.abspath(arguments.def_path)), path))
+]
+if not options.lefdef_config.lef_files or missing:
+    sys.exit(f"finish_gds: {arguments.tech} names no LEF file or names missing ones: {' '.join(missing)}")
 layout = db.Layout()
-layout.read(arguments.def_path, technology.load_layout_options)
+layout.read(arguments.def_path, options)
 top = layout.cell(arguments.top)
 if top is None:
     sys.exit(f"finish_gds: {arguments.def_path} has no cell {arguments.top}")

@@ -225,12 +225,14 @@ Known weaknesses:
   seen on a bad input; a fix table naming a spare outside `apb_west` (FLW-1302)
   and one moving a pin that no start gate drives (FLW-1307) were run by hand
   and stopped the stage, and these runs are not kept as tests.
-- `flow/finish_gds.py` only warns when KLayout cannot find the technology's via
-  definitions, which the stack writes into the layer file with absolute paths,
-  and then writes a GDS without signal vias. It happened once in development,
-  on a build folder moved from another checkout, and the layout digest showed
-  it. A clean checkout is not affected, and the sign-off's `drc` and `lvs`
-  compare the GDS with the database.
+- Up to release 1.3's commit `9c290d3`, `flow/finish_gds.py` only warned when
+  KLayout could not open a LEF file that the layer file names (the stack writes
+  them there with absolute paths), and then wrote a GDS without that file's
+  vias. It happened once in development, on a build folder moved from another
+  checkout, and the layout digest showed it. The step now stops on a missing
+  LEF file or on a layer file that names none (`tests/finish_gds_bad.sh`, in
+  `make tests-bad`). The layer file still names absolute paths, so a build
+  folder cannot be moved.
 - Seven spare flops stand out from their islands toward the leaves that take
   them (both of `apb_west` by 22.9 um, both of `compressor_southeast` by 13.9
   um, both of `staging_lower` by 8.3 um and one of `lane3_lower` by 8.8 um),
