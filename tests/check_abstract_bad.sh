@@ -6,18 +6,8 @@ cd "$(dirname "$0")/.."
 handoff=${HANDOFF:-build/handoff}
 handoff_work=${HANDOFF_WORK:-build/handoff_work}
 export THREADS=${THREADS:-4}
-work=build/tests/check_abstract_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "check_abstract_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=check_abstract_bad
+. tests/common.sh
 
 late=$handoff/lib/iseo_dss_FF.lib
 early=$handoff/lib/iseo_dss_FF_min.lib

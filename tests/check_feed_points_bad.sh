@@ -6,18 +6,8 @@ cd "$(dirname "$0")/.."
 handoff=${HANDOFF:-build/handoff}
 python=${PYTHON_EXE:-python3}
 lyt=${FLOW_HOME:-}/platforms/asap7/KLayout/asap7.lyt
-work=build/tests/check_feed_points_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "check_feed_points_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=check_feed_points_bad
+. tests/common.sh
 
 for path in "$handoff/iseo_dss.lef" "$handoff/iseo_dss.gds"; do
   [ -r "$path" ] || fail "$path is missing"

@@ -3,18 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
-work=build/tests/check_floorplan_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "check_floorplan_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=check_floorplan_bad
+. tests/common.sh
 
 if [ ! -r "$flow_out/4_place.odb" ]; then
   fail "$flow_out/4_place.odb is missing"

@@ -8,18 +8,8 @@ floorplan=${FLOORPLAN_DB:-${FLOW_OUT:-build/flow}/2_floorplan.odb}
 routed=${FLOORPLAN_ROUTED:-1}
 spares=${FLOORPLAN_SPARES:-flow/spares.tcl}
 used=${FLOORPLAN_SPARES_USED:-}
-work=build/tests/check_floorplan_spares_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "check_floorplan_spares_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=check_floorplan_spares_bad
+. tests/common.sh
 
 # database, log, and a list of used spares other than the level's own
 check() {

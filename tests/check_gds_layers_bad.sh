@@ -4,18 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
 python=${PYTHON_EXE:-python3}
-work=build/tests/check_gds_layers_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "check_gds_layers_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=check_gds_layers_bad
+. tests/common.sh
 
 if [ ! -r "$flow_out/6_final.gds" ]; then
   fail "$flow_out/6_final.gds is missing"

@@ -5,18 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 handoff=${HANDOFF:-build/handoff}
 python=${PYTHON_EXE:-python3}
-work=build/tests/check_ports_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "check_ports_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=check_ports_bad
+. tests/common.sh
 
 lef=$handoff/iseo_dss.lef
 lib=$handoff/lib/iseo_dss_SS.lib

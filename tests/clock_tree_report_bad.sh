@@ -5,18 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
 database=${CLOCK_TREE_DB:-$flow_out/6_final.odb}
-work=build/tests/clock_tree_report_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "clock_tree_report_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=clock_tree_report_bad
+. tests/common.sh
 
 if [ ! -r "$database" ]; then
   fail "$database is missing"

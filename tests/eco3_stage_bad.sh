@@ -9,18 +9,8 @@ set -u
 cd "$(dirname "$0")/.."
 start=${ECO_START_DB:-build/eco2/flow/6_final.odb}
 threads=${THREADS:-8}
-work=build/tests/eco3_stage_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "eco3_stage_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=eco3_stage_bad
+. tests/common.sh
 
 [ -r "$start" ] || fail "$start is missing"
 [ -r flow/eco3_fix.tcl ] || fail "flow/eco3_fix.tcl is missing"

@@ -7,18 +7,8 @@ cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
 platform=${PLATFORM_OUT:-build/platform}
 python=${PYTHON_EXE:-python3}
-work=build/tests/finish_gds_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "finish_gds_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=finish_gds_bad
+. tests/common.sh
 
 tech=$platform/klayout/asap7_7m.lyt
 for path in "$tech" "$flow_out/6_final.def" "$flow_out/6_final.gds"; do

@@ -6,18 +6,8 @@ set -u
 cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
 python=${PYTHON_EXE:-python3}
-work=build/tests/layout_digest_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "layout_digest_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=layout_digest_bad
+. tests/common.sh
 
 # name, def, gds
 run_digest() {

@@ -6,18 +6,8 @@ cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
 database=${SCAN_DB:-$flow_out/4_scan.odb}
 chain_list=${SCAN_CHAINS:-$flow_out/reports/scan_chains.txt}
-work=build/tests/scan_shift_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "scan_shift_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=scan_shift_bad
+. tests/common.sh
 
 # name, database, chain list, then the lines expected in the log and the report
 run_bad() {

@@ -7,18 +7,8 @@ cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
 database=${SPARE_DB:-$flow_out/6_final.odb}
 chains=${SPARE_CHAINS:-$flow_out/reports/scan_chains.txt}
-work=build/tests/spare_list_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "spare_list_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=spare_list_bad
+. tests/common.sh
 
 # name, expected line, then the environment of the run
 run_bad() {

@@ -5,18 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 flow_out=${FLOW_OUT:-build/flow}
 database=${VT_SHARE_DB:-$flow_out/6_final.odb}
-work=build/tests/vt_share_bad
-rm -rf "$work"
-mkdir -p "$work"
-
-fail() {
-  echo "vt_share_bad: $1"
-  exit 1
-}
-
-expect() {
-  grep -q "$1" "$2" || fail "no line matching '$1' in $2"
-}
+test_name=vt_share_bad
+. tests/common.sh
 
 # name, expected line, then the environment of the run
 run_bad() {
