@@ -454,7 +454,8 @@ held base layers held. Five faults were shown, and the plan's section Release
        exactly the fix's 14 nets, and a routing marker or pin-contact hit stops
        the stage.
      - frozen check's held layers and ``nets_rerouted`` in the trial (R23) and
-       the release run (R24)
+       the release runs (R24, R25); the marker and pin-contact stops seen on
+       bad inputs by ``make eco3-tests-stage`` (R26)
    * - MO-4
      - Release 1.2 sets every spare dont-touch and the floorplan check requires
        it, so the first connection to a spare stops on dont-touch, or, with the

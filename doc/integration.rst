@@ -325,9 +325,9 @@ Releases 1.0 to 1.2 read BUSY = 0 in that window and accept the START.
 ``make eco3-handoff`` (or ``make signoff``) writes its views into
 ``build/eco3/handoff/`` by the same rules and with the same names, and the spare
 list ``iseo_dss_spares.txt`` marks the spares that release 1.3 uses in its
-``used`` column. Against release 1.2, from the views of run R24 (a clean
-``make signoff`` of commit ``bbe5bd6``, whose release 1.3 database is
-byte-identical to the plan's trial):
+``used`` column. Against release 1.2, from the views of run R25 (the release
+run, a clean ``make signoff`` of commit ``9c290d3``), which equal those of run
+R24 but for the date lines of the SPEF files and the GDS header:
 
 .. list-table::
    :header-rows: 1
@@ -365,10 +365,8 @@ one inverter, AOI22, OAI21, OAI22, XOR2, XNOR2, both buffers, the hold buffer
 and the tie cells, and the other 26 islands are untouched (533 spares left in
 all). The used spares stay fixed and dont-touch.
 
-Release 1.3 is not signed off yet: R24's sign-off of ``iseo_dss_eco3`` stopped
-on a missing synthesized netlist (see the README), while its layout, timing and
-deck checks and every own check passed. A top can take these views for
-planning, but not for tape-out until a release run signs the level off.
+Release 1.3 is signed off by its release run R25 (SIGNOFF PASS, and SIGNOFF
+PASS under the release bars), so a top can take these views for tape-out.
 
 Abstract
 ~~~~~~~~

@@ -270,3 +270,23 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 59,949
      - 8,823.7
+   * - `R25 <r25_release_1_3.rst>`_ release 1.3
+     - ``9c290d3``
+     - release run: all four levels signed off (SIGNOFF PASS, release bars SIGNOFF PASS), every own check passing; databases byte-identical to R24, release 1.3's digest equal to the committed one, ``synth_cells`` recorded
+     - +14.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 59,949
+     - 8,823.7
+   * - `R26 <r26_finish_and_stage_tests.rst>`_ GDS step and stage stops
+     - ``1935b10``
+     - on R25's build: the GDS step, which now stops on a missing LEF file, run again on all four levels with databases byte-identical and layout digests equal to R25's; ``make tests-bad``, ``make eco3-tests-bad`` and ``make eco3-tests-stage`` (four bad inputs, each stopping release 1.3's stage) pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -

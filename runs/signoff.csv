@@ -60,5 +60,6 @@ iseo_dss_eco3,max_delays_ns,0.909
 iseo_dss_eco3,period_ns,0.909
 iseo_dss_eco3,power_mw,128.902
 iseo_dss_eco3,setup_slack_ns,0.014656
+iseo_dss_eco3,synth_cells,56551
 iseo_dss_eco3,timed_endpoints,49204
 iseo_dss_eco3,wire_length_um,499177

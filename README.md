@@ -10,7 +10,8 @@ M7) at 1.1 GHz, with 22 SRAM macros and about 59,000 standard cells as routed.
 
 ![Routed design: tag banks north-west, staging north, output buffer south-east, release 1.3's used spares in orange and its new wires in purple](doc/figures/routed.png)
 
-The picture is release 1.3's routed database from run R24, drawn by
+The picture is release 1.3's routed database from run R24 (byte-identical to
+R25's), drawn by
 `scripts/layout_picture.py` with the fix's spares and nets named. Blue boxes are
 the SRAM macros, red the M7 power straps and the M7 signal wires (over the
 staging channel and the output buffer), grey the standard-cell rows, orange the
@@ -22,8 +23,8 @@ corner, from x = 0 to 85 um and y = 15 to 45 um:
 
 ## Status
 
-Release 1.3 is commit `bbe5bd6`, with the make fix of commit `72b1e91`, and
-is **not signed off**. From it, `STATUS.BUSY` reads 1 after an APB reset until
+Release 1.3 is commit `9c290d3` and is **signed off** by its release run R25.
+From it, `STATUS.BUSY` reads 1 after an APB reset until
 the registers' first status refresh that loads the status fields, and a START
 in that window is refused with `apb_pslverr` (interface specification,
 Registers), so a driver that reloads and starts at once no longer meets a round
@@ -36,25 +37,27 @@ connection table `flow/eco3_fix.tcl`, and the level `iseo_dss_eco3` is held to
 release 1.0's limits. The plan (run record R23) derives the gate-level change,
 the spares, the layers and the ceiling.
 
-Its release run R24 took a clean checkout of `bbe5bd6` with an empty build
+Its release run R25 took a clean checkout of `9c290d3` with an empty build
 folder and an empty home folder through `make signoff THREADS=8 RECORD=--record
-RELEASE=--release` in 190 minutes on this machine. It rebuilt releases 1.0 to 1.2 byte-identical to R22 and
-signed them off again, and built release 1.3 byte-identical to the plan's trial,
-its digest equal to the committed one. Every own check passed on all four
-levels. Release 1.3's sign-off ended SIGNOFF FAIL with 27 checks passed (28
-under the release bars): `equiv`, `size` and `gatesim` found no synthesized netlist of the patched copy,
-because `make eco3-signoff` did not build it and the stage does not read it.
-Commit `72b1e91` adds that prerequisite. With the netlist built by hand in
-R24's build folder, the level's sign-off passed those three and every other
-check it had run (30 passed), and failed only `record`, since R24's recording
-run wrote no `synth_cells` row without the netlist. Release 1.3 needs a clean
-release run of a commit that holds the fix, which also records that row, so
-`signoff/pending` holds no row for these checks. CI passed on commit `bbe5bd6`
-(18 passed, 0 failed, 14 minutes, beside the release run) and on commit
-`59ab9c8` (18 passed, 0 failed, 17 minutes), each on a clean checkout with an
-empty home folder.
+RELEASE=--release` in 208 minutes on this machine. It rebuilt releases 1.0 to
+1.2 byte-identical to R22 and R24 and signed them off again, and release 1.3
+(`iseo_dss_eco3`) gave SIGNOFF PASS with 30 checks and, under the release bars,
+SIGNOFF PASS with 31, its database byte-identical to R24's and the plan's trial
+and its layout digest equal to the committed one. Every own check passed on all
+four levels. The first release run of release 1.3, R24 of commit `bbe5bd6`,
+had ended SIGNOFF FAIL because make did not build the patched copy's
+synthesized netlist that `equiv`, `size` and `gatesim` read; commit `72b1e91`
+fixed that. CI passed on commit `1935b10` (18 passed, 0 failed, 20 minutes, on
+a clean checkout with an empty home folder, beside R25).
 
-| Figure | Release 1.2 (R22) | Release 1.3 (R24) |
+The commits after `9c290d3` change no stage's output: the specification's
+CLEARING text, bad-input tests of release 1.3's stage (`make eco3-tests-stage`)
+and of the GDS step, shared lines of the bad-input tests, and a stop in
+`flow/finish_gds.py` when the layer file names a missing LEF file, where it
+only warned before. Run record R26 wrote the GDS of all four levels again with
+that script on R25's build and ran those tests.
+
+| Figure | Release 1.2 (R22) | Release 1.3 (R25) |
 |---|---|---|
 | setup at SS (sign-off), `core_clk` and `apb_clk` | +14.7 ps, +5,750.0 ps | +14.7 ps, +5,750.0 ps (through the fix +9,322.7 ps) |
 | hold at FF (sign-off), `core_clk` and `apb_clk` | +7.9 ps, +11.3 ps | +7.9 ps, +11.3 ps (through the fix +26.5 ps) |
@@ -65,12 +68,12 @@ empty home folder.
 | spares used, left | 0, 540 | 7 (all in `apb_west`), 533 |
 | masks changed against release 1.2 | | M1, V1, M2, V2, M3, V3, M4 |
 
-| Figure | Bound (R23) | Release 1.3 (R24) |
+| Figure | Bound (R23) | Release 1.3 (R25) |
 |---|---|---|
 | `cells_added`, `cells_removed`, `cells_moved`, `cells_resized` | 0 | 0, 0, 0, 0 |
 | `nets_rerouted` | 14 | 14 |
 | held layers (`frozen`) | V4, M5, V5, M6, V6, M7 unchanged | unchanged |
-| ECO stage run time | | 4 minutes at 8 threads, then 7 for fill, DEF, netlist and GDS beside release 1.2's checks |
+| ECO stage run time | | 4 minutes at 8 threads, then 3 for fill, DEF, netlist and GDS |
 
 Release 1.2 is commit `6826806` and stays **signed off** by its release run R22. It adds 27 islands of spare cells (540
 cells: 54 scan flops, 432 gates and buffers, 54 tie cells) to release 1.1's
@@ -169,13 +172,13 @@ make:
 | `nets_rerouted` | 934 | 466 (296 routed by the stage, the rest neighbours that the router rewired) |
 | ECO stage run time | | 18 minutes at 8 threads, then 3 for fill, DEF, netlist and GDS |
 
-The targets of the requirements, for release 1.2 (R22):
+The targets of the requirements, for release 1.3 (R25):
 
-| Target | Limit | Measured (R22, release 1.2) | State |
+| Target | Limit | Measured (R25, release 1.3) | State |
 |---|---|---|---|
 | core clock at SS, setup | >= 0 at 909 ps | +14.7 ps (func) | met |
 | hold at FF | >= 0 | +7.9 ps | met |
-| clock insertion delay at SS (own report) | <= 350 ps | 308.6 ps (`core_clk`), 142.0 ps (`apb_clk`) | met |
+| clock insertion delay at SS (own report) | <= 350 ps | 309.2 ps (`core_clk`), 142.0 ps (`apb_clk`) | met |
 | clock skew at SS (own report) | <= 80 ps | 67.1 ps (`core_clk`), 30.6 ps (`apb_clk`) | met |
 | clock-pin slew at TT (sign-off) | <= 60 ps | 45.0 ps | met |
 | slew, capacitance, port buffers (sign-off) | Liberty and SDC limits | worst slew 266 ps against 320 ps, every output port buffered | met |
@@ -185,16 +188,16 @@ The targets of the requirements, for release 1.2 (R22):
 | no shape on M8, M9, V7, V8 | none | none in the GDS | met |
 | routing markers, DRC beyond the stock classes, LVS | none | 0, 0, pass | met |
 | outline (`die_area_um2`) | 42,700 to 42,920 um2 | 42,810 (core 250.722 x 167.130 um) | met |
-| instances as placed | 58,000 planned, at most 63,800 | 59,949 (540 of them spares) | met |
+| instances as placed | 58,000 planned, at most 63,800 | 59,949 (540 of them spares, 7 used by release 1.3) | met |
 | utilization at the floorplan | 53% | 53.3% | met |
 | scan chains | 16 core, 1 APB, shift through every chain | 16 core chains of 635 to 662 flops, APB 397, all shift, spare flops included | met |
 | four-state run after reset | no unknown control output | 0 unknown values, on the RTL and on the final netlist | met |
-| power-on from 60 random start states | no assertion fires | 0 of 60 on the RTL; 60 of 60 pass on the final netlist, judged by the bench | met |
+| power-on from 60 random start states | no assertion fires | 60 of 60 pass on the final netlist, judged by the bench | met |
 | full scan (`bench_scan_cycles`) | <= 256 | 256 | met |
 | line rate (`bench_line_rate_pct`) at a 61-cycle return latency | >= 49.5 at 8 lanes | 50 | met |
 | stream busy (`bench_stream_busy_pct`) | >= 99 | 100 | met |
 | RTL line and branch coverage | >= 90% | 100%, 100% | met |
-| mutants caught | sign-off's bars | 96.7% (control 95%) | met |
+| mutants caught | sign-off's bars | 96.7%, 29 of 30 (control 95%) | met |
 | hand-off views: feed points, port lists, abstract | own checks | pass, pass, pass (abstract within 1.16 ps of the netlist on every port) | met |
 | sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | met |
 | every own check in `make signoff` | pass | all pass | met |
@@ -220,11 +223,12 @@ Known weaknesses:
   since their buffers stand beside the rewired spares, and the own report's
   `core_clk` insertion rose from 308.6 to 309.2 ps with an unchanged tree. A top
   must time its scan paths again with the new views.
-- Release 1.3's stage stops on a routing marker (FLW-1331) or on a wire that
-  meets a pin away from its access points (FLW-1311). Neither stop has been
-  seen on a bad input; a fix table naming a spare outside `apb_west` (FLW-1302)
-  and one moving a pin that no start gate drives (FLW-1307) were run by hand
-  and stopped the stage, and these runs are not kept as tests.
+- Release 1.3's stage stops on bad inputs are tested by
+  `make eco3-tests-stage` (run record R26), which is not part of
+  `make signoff`, since its route case takes 10 to 20 minutes. The marker case is made by a
+  ring of routing blockages round one gate and the pin-contact case by removing
+  a master's access points, not by a route that the router itself left short
+  or a wire moved off its access point.
 - Up to release 1.3's commit `9c290d3`, `flow/finish_gds.py` only warned when
   KLayout could not open a LEF file that the layer file names (the stack writes
   them there with absolute paths), and then wrote a GDS without that file's
@@ -424,6 +428,7 @@ Single steps:
     make eco3-xcheck-rtl    # four-state run of release 1.3's patched RTL
     make eco3-early         # early sign-off of iseo_dss_eco3 on its synthesized netlist
     make eco3-tests-bad     # the spare rules and the netlist runs on damaged copies of release 1.3's database and netlist
+    make eco3-tests-stage   # release 1.3's stage on four bad inputs (two fix tables, two damaged copies of release 1.2's database), each of which must stop it; 10 to 20 minutes
     make eco3-signoff       # release 1.3's views, spare list, digest, own checks, their bad-input tests and sign-off
 
 `make signoff RECORD=--record` also renews `runs/signoff.csv`, and
