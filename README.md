@@ -48,7 +48,8 @@ four levels. The first release run of release 1.3, R24 of commit `bbe5bd6`,
 had ended SIGNOFF FAIL because make did not build the patched copy's
 synthesized netlist that `equiv`, `size` and `gatesim` read; commit `72b1e91`
 fixed that. CI passed on commit `1935b10` (18 passed, 0 failed, 20 minutes, on
-a clean checkout with an empty home folder, beside R25).
+a clean checkout with an empty home folder, beside R25) and on commit `e92b6b0`
+(18 passed, 0 failed, 15 minutes), after which only this file changed.
 
 The commits after `9c290d3` change no stage's output: the specification's
 CLEARING text, bad-input tests of release 1.3's stage (`make eco3-tests-stage`)
