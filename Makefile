@@ -16,6 +16,11 @@ LEVEL_CONFIG ?=
 CONSTRAINT_PREFIX ?=
 export FLOW_OUT PLATFORM_OUT THREADS LANES DESIGN_JSON LEVEL_CONFIG
 
+# Each level's bad-input tests work in its own build folder, since make signoff runs the levels'
+# tests side by side.
+TESTS_OUT := $(BUILD)/tests
+export TESTS_OUT
+
 LOGS := $(FLOW_OUT)/logs
 REPORTS := $(FLOW_OUT)/reports
 SIGNOFF_OUT := $(BUILD)/signoff

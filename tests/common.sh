@@ -1,7 +1,7 @@
 # Shared lines of the bad-input tests, sourced from the repository's top folder once the caller
-# has set test_name: a fresh work folder build/tests/$test_name, fail, and expect (a line
-# matching a pattern in a file).
-work=build/tests/$test_name
+# has set test_name: a fresh work folder TESTS_OUT/$test_name (the level's build folder's tests/,
+# which make sets; build/tests otherwise), fail, and expect (a line matching a pattern in a file).
+work=${TESTS_OUT:-build/tests}/$test_name
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -2,7 +2,7 @@
 # count_cells must fail on a missing input and on a count above the planned one
 set -u
 cd "$(dirname "$0")/.."
-work=build/tests/count_cells_bad
+work=${TESTS_OUT:-build/tests}/count_cells_bad
 mkdir -p "$work"
 netlist=${COUNT_NETLIST:-build/flow/1_synth.v}
 failures=0

@@ -5,7 +5,7 @@
 # record follows the core reset.
 set -u
 cd "$(dirname "$0")/.."
-work=build/tests/reset_starts_bad${NETLIST:+_netlist}
+work=${TESTS_OUT:-build/tests}/reset_starts_bad${NETLIST:+_netlist}
 rm -rf "$work"
 mkdir -p "$work/rtl"
 failures=0

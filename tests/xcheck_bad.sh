@@ -5,7 +5,7 @@
 # synchronous reset of the pending START flag cut, which leaves the round control unknown.
 set -u
 cd "$(dirname "$0")/.."
-work=build/tests/xcheck_bad${NETLIST:+_netlist}
+work=${TESTS_OUT:-build/tests}/xcheck_bad${NETLIST:+_netlist}
 rm -rf "$work"
 mkdir -p "$work/rtl"
 failures=0
