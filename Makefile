@@ -172,6 +172,10 @@ include flow/handoff.mk
 # Arguments: level, make of one step, steps, sign-off command, sign-off and release folders.
 RECORD ?=
 RELEASE ?=
+# At most SIGNOFF_SLOTS sign-offs run at once, since five side by side filled the machine's 48 GB
+# (run R31); the lock files lie in the top build folder, which every level's sign-off shares.
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_SLOT := scripts/signoff_slot.sh $(SIGNOFF_SLOTS) $(BUILD)/signoff_slot
 OWN_CHECKS := check-scan check-vt check-clock check-gds check-floorplan check-count check-xcheck check-starts check-feed check-ports check-abstract
 
 define check_level
@@ -187,9 +191,9 @@ define sign_off_level
 	for check in $(3); do \
 	  $(2) $$check || failed="$$failed $$check"; \
 	done; \
-	$(4) $(RECORD) --out $(SIGNOFF_OUT)/$(5) || failed="$$failed signoff"; \
+	$(SIGNOFF_SLOT) $(4) $(RECORD) --out $(SIGNOFF_OUT)/$(5) || failed="$$failed signoff"; \
 	if [ -n "$(RELEASE)" ]; then \
-	  $(4) $(RELEASE) --out $(SIGNOFF_OUT)/$(6) || failed="$$failed release"; \
+	  $(SIGNOFF_SLOT) $(4) $(RELEASE) --out $(SIGNOFF_OUT)/$(6) || failed="$$failed release"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "$(1) failed:$$failed"; exit 1; fi
 endef
