@@ -556,7 +556,10 @@ section on the grade carries their fixes.
        eight-thread routers never run at once. Closure works on the grade's
        own targets, and the five-level release run starts a session, after
        the grade's digest is committed.
-     - the release run's duration in its record (not yet run)
+     - R31: five levels built in 131 minutes, and the run ended after 208
+       minutes on two faults of ``make signoff`` (shared test folder, five
+       sign-offs filling the memory), both fixed; a whole release run's
+       duration is not yet measured
    * - GR-6
      - CI took 15 minutes alone and 20 beside a release run, and the grade adds
        a synthesis, a bench with mutants, a four-state run, a placement with the

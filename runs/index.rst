@@ -330,3 +330,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 60,492
      - 8,861.2
+   * - `R31 <r31_release_2_0_cut.rst>`_ release 2.0, cut short
+     - ``aa55c84``
+     - release run of five levels: all built, releases 1.0 to 1.3 byte-identical to R25, the grade's digest equal; releases 1.0 and 1.1 signed off again; ended after 208 minutes on two faults of make signoff (shared test folder, five sign-offs filling the memory), both fixed; the grade's sign-offs then alone on its build: SIGNOFF PASS with 30 checks, release bars SIGNOFF PASS with 31, figures equal to R30's
+     - +7.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 60,492
+     - 8,861.2

@@ -22,8 +22,10 @@ its fix's spares and wires, are `doc/figures/routed.png` and
 
 ## Status
 
-Release 2.0, the 1.2 GHz grade, is commit `b057cab` and is **not signed off**:
-its release run has not been made. It is release 1.3's function with an 833 ps
+Release 2.0, the 1.2 GHz grade, is **not signed off**: its release run has not
+been completed (R31 was cut short). Its design, flow and sign-off files are
+those of commit `b057cab`; the later commits `a8009a6` and `084c201` change only
+where make's bad-input tests work and how many sign-offs it runs at once. It is release 1.3's function with an 833 ps
 core clock, synthesized, placed, clocked and routed anew on release 1.3's
 outline, ports, pins and pin order (plan, Release 2.0). Its trial (run record
 R27) found every failing path before placement's own repair in the picker loop
@@ -46,14 +48,24 @@ PASS with 30 checks, after a first sign-off of the same database had failed
 only on the skew of two port registers (44.8 ps against 5% of the period,
 41.65 ps) and on the missing record rows; moving their clock gate to its
 clone's twig in the ECO stage brought the port skew to 24.3 ps. The release run, a clean
-`make signoff THREADS=8 RECORD=--record RELEASE=--release` of the release
-commit that builds and signs off all five levels, is the step that remains, and
-it must start at the beginning of a session, since four levels took 208 minutes
-in R25. CI passed with the grade's steps on commit `a08de65` (25 passed, 0
-failed, 20 minutes, on a clean checkout with an empty home folder, beside the
-grade's ECO stage and sign-off) and on commit `addaa6b` (25 passed, 0 failed,
-18 minutes, alone on the machine). The commits after `b057cab` change only
-this file.
+`make signoff THREADS=8 RECORD=--record RELEASE=--release` that builds and signs
+off all five levels, is the step that remains. Its first attempt, R31 from a
+clean clone of `aa55c84` at the start of a session, built all five levels in
+131 minutes, rebuilt releases 1.0 to 1.3 byte-identical to R25 with the grade's
+digest equal to the committed one, and signed off releases 1.0 and 1.1 again,
+but then failed on two faults of `make signoff` itself: the levels' bad-input
+tests shared one work folder and spoiled each other's results, and five
+sign-offs side by side filled the machine's 48 GB, so that it stopped answering
+and the run ended after 208 minutes. Both are fixed (`a8009a6`: each level's
+tests in its own build folder; `084c201`: at most two sign-offs at once). On
+R31's build the grade's own sign-offs, run alone, gave SIGNOFF PASS with 30 checks and, under the release bars for the first time, SIGNOFF PASS with 31, with the same recorded figures as R30. The next
+release run starts a session from the first commit with both fixes.
+
+CI passed with the grade's steps on commit `a08de65` (25 passed, 0 failed, 20
+minutes, on a clean checkout with an empty home folder, beside the grade's ECO
+stage and sign-off), on commit `addaa6b` (25 passed, 0 failed, 18 minutes,
+alone on the machine) and on commit `084c201` (25 passed, 0 failed, 19 minutes, beside the grade's sign-off on R31's build). The commits after `084c201` change only this
+file, run records and the design review's cover of GR-5.
 
 Release 2.0 against release 1.3, from R30 (release 2.0, development run) and
 R25 (release 1.3, release run). Timing is the sign-off's, with the worst path
@@ -263,7 +275,7 @@ development run):
 | RTL line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | met |
 | mutants caught | sign-off's bars | 96.7%, 29 of 30 (control 95%) | 96.7%, 29 of 30 (control 95%) | met |
 | hand-off views: feed points, port lists, abstract | own checks | pass, pass, pass (abstract within 1.16 ps of the netlist on every port) | pass, pass, pass (abstract within 1.16 ps of the netlist on every port) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks, in a development run; release bars not run | open |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (R30); on R31's build SIGNOFF PASS, 30 checks, and release bars SIGNOFF PASS, 31 checks, each run alone; no whole release run yet | open |
 | every own check in `make signoff` | pass | all pass | all pass in `make g12-signoff` | met |
 
 The instance count of the requirements is an estimate of about 50,000. Eight
@@ -277,12 +289,14 @@ typical-only SRAM views and are estimates, as the sign-off notes.
 
 Known weaknesses:
 
-- Release 2.0 has not been through its release run. Its figures come from
-  development run R30, on a build whose release 1.3 database came from R28's
-  rebuild (byte-identical to R25's), with the grade's sign-off run by
-  `make g12-signoff` rather than by the five-level `make signoff`. How long the
-  five-level run takes with the grade beside the chain, and with the routing
-  stages taking one lock, is not measured.
+- Release 2.0 has not been through a whole release run. Its figures come from
+  development run R30 and from R31, whose make built all five levels (131
+  minutes to the last final database) but ended after 208 minutes on two faults
+  of `make signoff`, now fixed; the grade's sign-offs on R31's build were run
+  alone by the sign-off command. How long the whole five-level run takes with
+  at most two sign-offs at once is not measured. The grade's final database in
+  R31 differs from R30's in 621 bytes from global route on, with DEF, netlist,
+  GDS layers and digest equal; the cause was not traced.
 - Release 2.0 meets setup at SS by 7.9 ps, where release 1.3 had 14.7 ps, on
   the picker loop (a bank's head valid bit through the 16-way round robin to
   the pops of every bank), which placement's repair alone closes.
@@ -432,7 +446,7 @@ Known weaknesses:
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`), the shared interface budgets, and release 2.0's modes at 833 ps (`g12_func.sdc`, `g12_shift.sdc`) |
 | `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage, release 1.1's ECO stage (`eco1.tcl`, `eco1_diff.py`, `eco1.mk`), release 1.2's spare-island table and make rules (`spares.tcl`, `eco2.mk`), release 1.3's metal-only stage, connection table and make rules (`eco3.tcl`, `eco3_fix.tcl`, `eco3.mk`), and release 2.0's settings, make rules, spare stage, island table and clock-pin moves (`config_g12.tcl`, `g12.mk`, `spares_place.tcl`, `spares_g12.tcl`, `g12_clock_moves.tcl`) |
 | `signoff/` | sign-off configurations of the five levels, their shared settings, the modes of releases 1.0 to 1.3, locked limits and the list of open items |
-| `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, random start states, scan shift, Vt share, clock tree, GDS layers, feed points, port lists, timing abstract, drop and SRAM power figures, wire contacts on pins, layout picture, layout digest, spare list, tool versions, failing paths by class, placement without its setup repair |
+| `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, random start states, scan shift, Vt share, clock tree, GDS layers, feed points, port lists, timing abstract, drop and SRAM power figures, wire contacts on pins, layout picture, layout digest, spare list, tool versions, failing paths by class, placement without its setup repair, the slots in which make runs sign-offs |
 | `tests/` | each own check run on a bad input |
 | `views/` | committed digests of the placed cells and GDS layers of releases 1.2, 1.3 and 2.0 |
 | `doc/` | plan, interface, design review, models, integration notes |
