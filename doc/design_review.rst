@@ -558,8 +558,9 @@ section on the grade carries their fixes.
        the grade's digest is committed.
      - R31: five levels built in 131 minutes, and the run ended after 208
        minutes on two faults of ``make signoff`` (shared test folder, five
-       sign-offs filling the memory), both fixed; a whole release run's
-       duration is not yet measured
+       sign-offs filling the memory), both fixed. R32: the whole release run
+       of five levels, at most two sign-offs at once, in 287 minutes at the
+       start of a session, every level signed off
    * - GR-6
      - CI took 15 minutes alone and 20 beside a release run, and the grade adds
        a synthesis, a bench with mutants, a four-state run, a placement with the

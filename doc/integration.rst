@@ -379,8 +379,9 @@ views and masks. ``make g12-handoff`` (or ``make signoff``) writes them into
 ``build/g12/handoff/`` by the same rules and with the same names as those of
 the other releases.
 
-Against release 1.3, from the views of development run R30 (not yet a release
-run):
+Against release 1.3, from the views of release run R32, which equal those of
+development run R30 but for the date lines of the SPEF files and the GDS
+headers:
 
 .. list-table::
    :header-rows: 1

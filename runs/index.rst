@@ -340,3 +340,13 @@ figures on the extracted layout and DRC counts the router's markers.
      - 0
      - 60,492
      - 8,861.2
+   * - `R32 <r32_release_2_0.rst>`_ release 2.0
+     - ``b6f3cb7``
+     - release run of five levels in 287 minutes: releases 1.0 to 1.3 byte-identical to R25, the grade's final database byte-identical to R31's, digests equal; SIGNOFF PASS for all five levels and again under the release bars (release 2.0: 30 checks, 31 with ``record`` 18 of 18), every own check passing; release 2.0 signed off
+     - +7.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 60,492
+     - 8,861.2

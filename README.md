@@ -12,7 +12,7 @@ Release 2.0 is the same block implemented anew for a 1.2 GHz core clock, level
 
 ![Release 2.0's routed database: tag banks north-west, staging north, output buffer south-east, spare islands in orange](doc/figures/routed_g12.png)
 
-The picture is release 2.0's routed database from run R30, drawn by
+The picture is release 2.0's routed database from run R30 (its DEF is byte-identical to that of the release run R32), drawn by
 `scripts/layout_picture.py` with the spares named. Blue boxes are the SRAM
 macros, red the M7 power straps and the M7 signal wires (over the staging
 channel and the output buffer), grey the standard-cell rows and orange the 29
@@ -22,10 +22,11 @@ its fix's spares and wires, are `doc/figures/routed.png` and
 
 ## Status
 
-Release 2.0, the 1.2 GHz grade, is **not signed off**: its release run has not
-been completed (R31 was cut short). Its design, flow and sign-off files are
-those of commit `b057cab`; the later commits `a8009a6` and `084c201` change only
-where make's bad-input tests work and how many sign-offs it runs at once. It is release 1.3's function with an 833 ps
+Release 2.0, the 1.2 GHz grade, is commit `b6f3cb7` and is **signed off** by
+its release run R32. Its design, flow and sign-off files are those of commit
+`b057cab`; the later commits up to `b6f3cb7` change where make's bad-input
+tests work (`a8009a6`), how many sign-offs make runs at once (`084c201`) and
+documents. It is release 1.3's function with an 833 ps
 core clock, synthesized, placed, clocked and routed anew on release 1.3's
 outline, ports, pins and pin order (plan, Release 2.0). Its trial (run record
 R27) found every failing path before placement's own repair in the picker loop
@@ -40,39 +41,47 @@ by its ECO stage (`flow/g12_clock_moves.tcl`). One period variable feeds the
 clock, the crossing and reset bounds and the synthesis target, and releases
 1.0 to 1.3 rebuild byte-identical with it (R28, R29).
 
-Its development run R30 built the grade through make on a development build
-and signed it off there with every own check. Its sign-off (`make g12-signoff THREADS=8
-RECORD=--record`, 31 minutes after 49 for views, own checks and their
-bad-input tests) gave SIGNOFF
-PASS with 30 checks, after a first sign-off of the same database had failed
-only on the skew of two port registers (44.8 ps against 5% of the period,
-41.65 ps) and on the missing record rows; moving their clock gate to its
-clone's twig in the ECO stage brought the port skew to 24.3 ps. The release run, a clean
-`make signoff THREADS=8 RECORD=--record RELEASE=--release` that builds and signs
-off all five levels, is the step that remains. Its first attempt, R31 from a
-clean clone of `aa55c84` at the start of a session, built all five levels in
-131 minutes, rebuilt releases 1.0 to 1.3 byte-identical to R25 with the grade's
-digest equal to the committed one, and signed off releases 1.0 and 1.1 again,
-but then failed on two faults of `make signoff` itself: the levels' bad-input
-tests shared one work folder and spoiled each other's results, and five
-sign-offs side by side filled the machine's 48 GB, so that it stopped answering
-and the run ended after 208 minutes. Both are fixed (`a8009a6`: each level's
-tests in its own build folder; `084c201`: at most two sign-offs at once). On
-R31's build the grade's own sign-offs, run alone, gave SIGNOFF PASS with 30 checks and, under the release bars for the first time, SIGNOFF PASS with 31, with the same recorded figures as R30. The next
-release run starts a session from the first commit with both fixes.
+The release run R32 took a clean clone of `b6f3cb7` with an empty build folder
+and an empty home folder through `make signoff THREADS=8 RECORD=--record
+RELEASE=--release` in 287 minutes on this machine, at the start of a session
+with nothing else heavy beside it. It built all five levels in 129 minutes,
+then ran the own checks and the ten sign-offs, two at a time. Every level gave
+SIGNOFF PASS, and SIGNOFF PASS again under the release bars: releases 1.0 to
+1.3 with 28, 29, 30 and 30 checks (29, 30, 31 and 31 under the bars), and
+release 2.0 with 30 checks and 31 under the bars (`record` 18 of 18). Make ended
+with status 0, so every own check and bad-input test passed on all five levels.
+Releases 1.0 to 1.3 rebuilt byte-identical to R25 (databases, DEFs, netlists;
+the GDS files differ only in header dates), the grade's final database, DEF and
+netlist are byte-identical to those of R31, the previous clean run, and the
+layout digests of releases 1.2, 1.3 and 2.0 equal the committed ones.
+
+The grade's development run R30 had built it through make on a development
+build; a first sign-off there failed only on the skew of two port registers
+(44.8 ps against 5% of the period, 41.65 ps) and on the missing record rows,
+and moving their clock gate to its clone's twig in the ECO stage brought the
+port skew to 24.3 ps. The first release run, R31, built all five levels but
+ended on two faults of `make signoff` itself, the levels' bad-input tests
+sharing one work folder and five sign-offs side by side filling the machine's
+48 GB; commits `a8009a6` and `084c201` fixed them, and R32 is the first release
+run with both fixes.
 
 CI passed with the grade's steps on commit `a08de65` (25 passed, 0 failed, 20
 minutes, on a clean checkout with an empty home folder, beside the grade's ECO
 stage and sign-off), on commit `addaa6b` (25 passed, 0 failed, 18 minutes,
-alone on the machine) and on commit `084c201` (25 passed, 0 failed, 19 minutes, beside the grade's sign-off on R31's build). The commits after `084c201` change only this
-file, run records and the design review's cover of GR-5.
+alone on the machine) and on commit `084c201` (25 passed, 0 failed, 19
+minutes, beside the grade's sign-off on R31's build). The commits after
+`084c201` change only this file, run records, the runs table, the integration
+notes and the design review's cover of GR-5.
 
-Release 2.0 against release 1.3, from R30 (release 2.0, development run) and
-R25 (release 1.3, release run). Timing is the sign-off's, with the worst path
-of each class from `scripts/path_classes.tcl` on each final database with its
-hand-off extraction, at SS in the functional mode:
+Release 2.0 against release 1.3, from their release runs R32 and R25. Timing
+is the sign-off's, with the worst path of each class from
+`scripts/path_classes.tcl` on each final database with its hand-off extraction,
+at SS in the functional mode. Release 2.0's worst paths by class and its
+utilization were read on the database of development run R30, whose DEF and
+netlist are byte-identical to R32's; R32's recorded sign-off figures equal
+R30's row for row:
 
-| Figure | Release 1.3 (R25) | Release 2.0 (R30) |
+| Figure | Release 1.3 (R25) | Release 2.0 (R32) |
 |---|---|---|
 | `core_clk` period, functional | 909 ps | 833 ps |
 | setup at SS, `core_clk`: func, shift | +14.7 ps, +547.1 ps | +7.9 ps, +471.3 ps |
@@ -93,9 +102,9 @@ hand-off extraction, at SS in the functional mode:
 | utilization after placement (before spares and tree), final | 55.4% (release 1.0), 57.2% | 55.2%, 57.3% |
 | spares, reach | 540 in 27 islands (7 used), 38.3 um | 580 in 29 islands, 38.1 um |
 | wire length, vias | 499,177 um, 711,446 | 500,482 um, 708,594 |
-| stage run times at 8 threads | release 1.0: synthesis 1, placement 3, tree 2, global route 5, detailed route 22, ECO 12 minutes; release 1.3's stage 4 | synthesis 1, placement 3, spares 1, tree 3, global route 9, detailed route 27, ECO 14 minutes |
+| stage run times at 8 threads | release 1.0: synthesis 1, placement 3, tree 2, global route 5, detailed route 22, ECO 12 minutes; release 1.3's stage 4 | synthesis and floorplan under 1, placement 4, spares 1, tree 4, global route 7, detailed route 23, ECO 25 minutes (beside release 1.0's stages in R32; alone in R30: placement 3, tree 3, global route 9, detailed route 27, ECO 14) |
 
-Release 1.3 is commit `9c290d3` and is **signed off** by its release run R25.
+Release 1.3 is commit `9c290d3` and is **signed off** by its release run R25, and R32 signed it off again with releases 1.0 to 1.2.
 From it, `STATUS.BUSY` reads 1 after an APB reset until
 the registers' first status refresh that loads the status fields, and a START
 in that window is refused with `apb_pslverr` (interface specification,
@@ -246,10 +255,10 @@ make:
 | `nets_rerouted` | 934 | 466 (296 routed by the stage, the rest neighbours that the router rewired) |
 | ECO stage run time | | 18 minutes at 8 threads, then 3 for fill, DEF, netlist and GDS |
 
-The targets of the requirements, for release 1.3 (R25) and release 2.0 (R30, a
-development run):
+The targets of the requirements, for release 1.3 (R25) and release 2.0 (R32),
+each from its release run:
 
-| Target | Limit | Release 1.3 (R25) | Release 2.0 (R30) | State |
+| Target | Limit | Release 1.3 (R25) | Release 2.0 (R32) | State |
 |---|---|---|---|---|
 | core clock at SS, setup | >= 0 at 909 ps; 833 ps for release 2.0 | +14.7 ps (func) | +7.9 ps (func) | met |
 | hold at FF | >= 0 | +7.9 ps | +8.2 ps | met |
@@ -275,8 +284,8 @@ development run):
 | RTL line and branch coverage | >= 90% | 100%, 100% | 100%, 100% | met |
 | mutants caught | sign-off's bars | 96.7%, 29 of 30 (control 95%) | 96.7%, 29 of 30 (control 95%) | met |
 | hand-off views: feed points, port lists, abstract | own checks | pass, pass, pass (abstract within 1.16 ps of the netlist on every port) | pass, pass, pass (abstract within 1.16 ps of the netlist on every port) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks (R30); on R31's build SIGNOFF PASS, 30 checks, and release bars SIGNOFF PASS, 31 checks, each run alone; no whole release run yet | open |
-| every own check in `make signoff` | pass | all pass | all pass in `make g12-signoff` | met |
+| sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks (`record` 18 of 18), in the five-level release run | met |
+| every own check in `make signoff` | pass | all pass | all pass, with the bad-input tests | met |
 
 The instance count of the requirements is an estimate of about 50,000. Eight
 compressor lanes synthesize to about 56,000 cells, and the clock tree, repair
@@ -289,14 +298,15 @@ typical-only SRAM views and are estimates, as the sign-off notes.
 
 Known weaknesses:
 
-- Release 2.0 has not been through a whole release run. Its figures come from
-  development run R30 and from R31, whose make built all five levels (131
-  minutes to the last final database) but ended after 208 minutes on two faults
-  of `make signoff`, now fixed; the grade's sign-offs on R31's build were run
-  alone by the sign-off command. How long the whole five-level run takes with
-  at most two sign-offs at once is not measured. The grade's final database in
-  R31 differs from R30's in 621 bytes from global route on, with DEF, netlist,
-  GDS layers and digest equal; the cause was not traced.
+- The grade's final database from the release runs R31 and R32 (byte-identical
+  to each other) differs from that of the development build of R30 in 621
+  bytes from global route on, two lists of the same 12 object numbers standing
+  in another split, with DEF, netlist, GDS layers, digest and recorded
+  sign-off figures equal. The development build ran its stages in steps; the
+  cause was not traced further.
+- The release run takes 287 minutes (R32), about two thirds of a session, so
+  it must start a session; ten sign-offs, two at a time, take about 160
+  minutes of it.
 - Release 2.0 meets setup at SS by 7.9 ps, where release 1.3 had 14.7 ps, on
   the picker loop (a bank's head valid bit through the 16-way round robin to
   the pops of every bank), which placement's repair alone closes.
@@ -498,7 +508,7 @@ Single steps:
     make pin-contacts       # wires that meet a pin in a gcell without its access points, on the routed database
     make finish             # fill, GDS, DEF and netlist
     make handoff            # hand-off views in build/handoff: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
-    make signoff            # tool versions, then each release to GDS with its views, own checks and sign-off: release 2.0's stages beside release 1.0's, each level's checks beside the next level's stages (208 minutes for the four levels of release 1.3 at 8 threads in R25 on this machine)
+    make signoff            # tool versions, then each release to GDS with its views, own checks and sign-off: release 2.0's stages beside release 1.0's, each level's checks beside the next level's stages and at most `SIGNOFF_SLOTS` (2) sign-offs at once (287 minutes for all five levels at 8 threads in R32 on this machine)
     make tool-versions      # versions of every tool in build/tool_versions.txt, which make signoff writes first
     make tests-bad          # each own check on a bad input
     make tests-bad-spares PLACED_DB=...  # the floorplan check's spare rules on damaged copies of a database with spares, and on spares rewired that FLOORPLAN_SPARES_USED does not name
