@@ -319,7 +319,8 @@ specification, Registers and Round start and configuration). A driver that
 reloads and starts at once must therefore wait for BUSY = 0, as it does after
 its own START. While the core is in reset no refresh loads the fields, so BUSY
 stays 1 after an APB reset until the core reset has ended, with CLEARING set
-meanwhile, and an APB reset followed by a core reset leaves ABORTED at 0.
+meanwhile, and a core reset that the registers see before that first refresh
+leaves ABORTED at 0.
 Releases 1.0 to 1.2 read BUSY = 0 in that window and accept the START.
 
 ``make eco3-handoff`` (or ``make signoff``) writes its views into

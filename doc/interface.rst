@@ -84,7 +84,9 @@ When the synchronized core reset takes effect:
 
 When the reset ends, the tag store is cleared to 0 in 256 ``core_clk`` cycles
 (the tag clear). During the clear, updates are dropped, no read is issued, returns
-are ignored without being counted and round starts are held. Since the return
+are ignored without being counted and round starts are held. At the ports the
+clear drops updates in cycles E to E+255 and ignores returns in cycles E to
+E+254, where E is the first cycle of the abort beat. Since the return
 latency is bounded (see `Read return`_), every return for a read issued before the
 reset arrives during the reset or the clear.
 
@@ -127,7 +129,10 @@ round still runs in the core.
 
 While either domain is in reset, no port of that domain accepts a transfer:
 ``apb_pready`` stays low, and the core drops updates and returns and does not
-assert ``rdreq_valid`` or ``rec_tvalid``.
+assert ``rdreq_valid`` or ``rec_tvalid``. A beat can still be transferred up to
+the second ``core_clk`` edge after ``core_rst_n`` falls and a read request up to
+the third, and an APB transfer can end up to the third ``apb_clk`` edge after
+``apb_rst_n`` falls. These transfers belong to the state before the reset.
 
 The synchronized APB reset ends two ``apb_clk`` edges after ``apb_rst_n`` rises.
 A transfer whose setup phase is in the first cycle after the pin rises therefore
@@ -291,24 +296,27 @@ The controller returns every read at least one cycle and at most 200 ``core_clk`
 cycles after its request transfer (the return latency bound). The block operates
 correctly at any latency within this bound.
 
-The line rate is sustained up to a return latency of 61 cycles and not beyond.
-At 8 compressor lanes its goal is one line every two cycles, so each of the 32
-tags must complete its round trip within 64 cycles. A tag returned in cycle r is
-free for issue from cycle r+3 (return register, tag freed, request port
-register), so it can be on ``rdreq_valid`` again from cycle r+3. At a longer
-latency the block stays correct and issues at most 32 reads in every latency + 3
-cycles.
+At 8 compressor lanes the line-rate goal is one line every two cycles,
+sustained up to a return latency of 61 cycles and not beyond, since each of the
+32 tags must then complete its round trip within 64 cycles. At 16 lanes it is
+one line a cycle, sustained up to 29 cycles, a round trip of 32 cycles. A tag
+returned in cycle r is free for issue from cycle r+3 (return register, tag freed,
+request port register), so it can be on ``rdreq_valid`` again from cycle r+3. At
+a longer latency the block stays correct and issues at most 32 reads in every
+latency + 3 cycles. Records longer than 64 bytes on average at 8 lanes, or 32
+bytes at 16 lanes, lower the rate to what the stream carries.
 
 A return whose tag is outstanding completes that read, and the tag is free again
 three cycles later. A tag waiting on the request port is not yet outstanding. A
+return in the cycle in which its tag's request transfers has an unknown tag. A
 return whose tag is not outstanding is dropped and counted in ``RET_ERRORS``,
 except during a core reset and the tag clear, when returns are ignored without
-being counted. It also sets the error flag of the running round's end-of-round
-record if it arrives while a read of the round is outstanding or waiting on the
-request port. After the round's last read has returned, the flag is set by an
-unknown return that arrives before the scan has ended and up to two cycles after
-that return, and by no later one. The scan's end is not seen at the ports, so for
-such a return the order is free.
+being counted (see `Core reset alone`_ for the cycles). It also sets the error
+flag of the running round's end-of-round record if it arrives while a read of the
+round is outstanding or waiting on the request port. After the round's last read
+has returned, the flag is set by an unknown return that arrives before the scan
+has ended and up to two cycles after that return, and by no later one. The scan's
+end is not seen at the ports, so for such a return the order is free.
 
 Lines are encoded and sent in the order in which their returns arrive.
 
@@ -509,9 +517,12 @@ APB
      - out
      - Error, valid while ``apb_pready`` is high.
 
-The slave follows APB3 and is clocked by ``apb_clk``. Its inputs and outputs are
-registered, so every transfer has two wait states: ``apb_pready`` is high in the
-third cycle of the access phase, for one cycle. ``apb_prdata`` is 0 on writes.
+The slave follows APB3 and is clocked by ``apb_clk``. ``apb_rst_n`` is the bus
+reset (PRESETn) and also resets the APB master, which abandons a transfer in
+progress and begins the next one with a setup phase after the reset. The slave's
+inputs and outputs are registered, so every transfer has two wait states:
+``apb_pready`` is high in the third cycle of the access phase, for one cycle.
+``apb_prdata`` is 0 on writes.
 
 Registers
 ~~~~~~~~~
@@ -572,16 +583,17 @@ An access to any other offset reads 0, writes nothing and ends with
 an error.
 
 BUSY has two parts and reads 1 while either is set. The round part is set by an
-accepted START and stays set while the start is in transfer to the core and while
-the latest status refresh shows the round running. From release 1.3 the reset part
-is set by an APB reset, power-up included, and cleared by the first status refresh
-that loads the status fields, that is the first refresh taken while the registers
-do not see the core in reset. A refresh taken in the cycle in which they first see
-a core reset loads nothing and leaves the reset part set. No refresh loads the
-fields while the core is in reset, so after an APB reset BUSY stays 1 until the
-core reset has ended, and at power-up until the first refresh after both resets.
-Releases 1.0 to 1.2 have no reset part, and there BUSY reads 0 after an APB reset
-until the first refresh.
+accepted START or by a status refresh that shows a round running, and stays set
+while the start is in transfer to the core and while the latest status refresh
+shows the round running. From release 1.3 the reset part is set by an APB reset,
+power-up included, and cleared by the first status refresh that loads the status
+fields, that is the first refresh taken while the registers do not see the core in
+reset. A refresh taken in the cycle in which they first see a core reset loads
+nothing and leaves the reset part set. No refresh loads the fields while the core
+is in reset, so after an APB reset BUSY stays 1 until the core reset has ended,
+and at power-up until the first refresh after both resets. Releases 1.0 to 1.2
+have no reset part, and there BUSY reads 0 after an APB reset until the first
+refresh.
 
 CLEARING shows that the core is in reset or running the tag clear, as the registers
 see it: it reads 1 while they see the core in reset, and from the cycle in which
@@ -594,12 +606,13 @@ clear ends (see `Round start and configuration`_). ABORTED is set when the regis
 see a core reset while the round part of BUSY is set, and is cleared by writing 1 to
 bit 2 of ``STATUS`` or by an APB reset. An APB reset followed by a core reset that
 the registers see before the first refresh therefore leaves ABORTED at 0 in release
-1.3, since no START can be accepted in between.
+1.3, since neither a START nor a refresh sets the round part in between.
 
 The status fields that come from the core (BUSY's round part, CLEARING,
 ``ROUND_INFO`` and ``RET_ERRORS``) are refreshed at least every 24 ``apb_clk``
-cycles while the core is out of reset. A refresh that shows the round over clears
-the round part only once it was taken after the core took the start.
+cycles while the core is out of reset. Each refresh loads the state of the core
+as it stood at most 5 ``apb_clk`` cycles earlier. A refresh that shows the round
+over clears the round part only once it was taken after the core took the start.
 
 Round start and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,8 +667,9 @@ Where requests meet
    * - Two updates to one tag word (same lane, cycles t and t+2)
      - Both stamps are merged; neither is lost.
    * - Updates to one bank in every other cycle for a long time
-     - That bank's scan waits for a free cycle, so the round takes longer. The
-       requirements allow this, and no line is lost.
+     - Each update reads and writes the bank, so at this rate the bank has no
+       free cycle. Its scan, and with it the round, waits until the updates to
+       that bank slow down. The requirements allow this, and no line is lost.
    * - Return and line read on one staging pair
      - The return is written first, and the read waits one cycle. No line is
        lost or reordered.
