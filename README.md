@@ -456,7 +456,7 @@ Known weaknesses:
 | `model/` | Murphi models of the request and return messages and of the tag pipeline |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`), the shared interface budgets, and release 2.0's modes at 833 ps (`g12_func.sdc`, `g12_shift.sdc`) |
 | `flow/` | stack script, Yosys synthesis and OpenROAD stages, one Tcl script a stage, release 1.1's ECO stage (`eco1.tcl`, `eco1_diff.py`, `eco1.mk`), release 1.2's spare-island table and make rules (`spares.tcl`, `eco2.mk`), release 1.3's metal-only stage, connection table and make rules (`eco3.tcl`, `eco3_fix.tcl`, `eco3.mk`), and release 2.0's settings, make rules, spare stage, island table and clock-pin moves (`config_g12.tcl`, `g12.mk`, `spares_place.tcl`, `spares_g12.tcl`, `g12_clock_moves.tcl`) |
-| `signoff/` | sign-off configurations of the five levels, their shared settings, the modes of releases 1.0 to 1.3, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the five levels, their shared settings, the modes of releases 1.0 to 1.3, locked limits and the list of open items; `iseo_dss_l16.limits.toml` holds the locked limits of the 16-lane derivative, which no configuration reads yet, since the derivative is not built |
 | `scripts/` | own checks and reports: cell counts, floorplan check, four-state run, random start states, scan shift, Vt share, clock tree, GDS layers, feed points, port lists, timing abstract, drop and SRAM power figures, wire contacts on pins, layout picture, layout digest, spare list, tool versions, failing paths by class, placement without its setup repair, the slots in which make runs sign-offs |
 | `tests/` | each own check run on a bad input |
 | `views/` | committed digests of the placed cells and GDS layers of releases 1.2, 1.3 and 2.0 |
