@@ -69,10 +69,13 @@ CI passed with the grade's steps on commit `a08de65` (25 passed, 0 failed, 20
 minutes, on a clean checkout with an empty home folder, beside the grade's ECO
 stage and sign-off), on commit `addaa6b` (25 passed, 0 failed, 18 minutes,
 alone on the machine), on commit `084c201` (25 passed, 0 failed, 19
-minutes, beside the grade's sign-off on R31's build) and on commit `66830a0`
-(25 passed, 0 failed, 17 minutes, 999 s, alone on the machine after R32). The
-commits after `084c201` change only this file, run records, the runs table, the
-integration notes and the design review's cover of GR-5.
+minutes, beside the grade's sign-off on R31's build), on commit `66830a0`
+(25 passed, 0 failed, 17 minutes, 999 s, alone on the machine after R32) and on
+commit `d3c2d19` (25 passed, 0 failed, 20 minutes, 1,202 s, alone on the
+machine). The commits after `084c201` change only this file, run records, the
+runs table, the integration notes, the design review's cover of GR-5, the
+interface specification's text and the locked limits of the 16-lane
+derivative, which no configuration reads.
 
 Release 2.0 against release 1.3, from their release runs R32 and R25. Timing
 is the sign-off's, with the worst path of each class from
